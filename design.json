@@ -110,7 +110,9 @@
       "+test=delay",
       "+test=singular",
       "+test=fifo_full",
-      "+test=apb"
+      "+test=apb",
+      "+test=saturation",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

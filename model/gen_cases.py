@@ -30,6 +30,12 @@ PAUSE_REG_SHIFT = 9
 NCO_LOW = 0x3FFFFF
 NCO_HIGH = 0x400000
 NCO_SAMPLES = 64
+SATURATION_TAP = 32767
+SATURATION_JAMMER = 32
+SATURATION_XMOD = 19201
+SATURATION_TX = 256
+SATURATION_PEAKS = [((32767, 32767), (32767, 32767)), ((-32768, -32768), (0, 0)),
+                    ((-32768, 32767), (32767, 32767)), ((32767, -32768), (0, 0))]
 
 
 # signal sources
@@ -366,10 +372,54 @@ used.""" % (NCO_SAMPLES, NCO_HIGH + FLL_OFFSET_WORD, word, NCO_LOW, NCO_HIGH)
         run_case(root, name, config, parts["rx"], parts["tx"], valid, description)
 
 
+def saturation(root):
+    config = base_config(tx_delay=0, env_shift=8, nco_base=0, fll_enable=0,
+                         filter_taps=[0, 0, 0, 0, SATURATION_TAP, 0])
+    slots = 2 * 512 + 64
+    rng = np.random.default_rng(9)
+    envelope_on = rng.integers(0, 2, slots)
+
+    # give every word b = (4, 0) and an x that follows the envelope
+    tx = [(SATURATION_TX, 0) if on else (0, 0) for on in envelope_on]
+    rx = [(SATURATION_JAMMER, 0) if n % 2 == 0 else (SATURATION_XMOD * int(envelope_on[n]), 0)
+          for n in range(slots)]
+
+    # full-scale samples after the last close
+    for k, (receive, transmit) in enumerate(SATURATION_PEAKS):
+        slot = slots - 40 + 2 * k + 1
+        rx[slot] = receive
+        tx[slot] = transmit
+    valid = [1] * slots
+
+    def check(result):
+        words = result["words"][:2 * 256]
+        if set(map(tuple, words[:, :2].tolist())) != {(4, 0)}:
+            raise RuntimeError("saturation case has a word with b other than (4, 0)")
+        for window, bank in zip(result["windows"], result["banks"]):
+            pivots = []
+            model.solve_fixed(window, config.reg_shift, config.floor_shift, pivots)
+            if pivots[0][2] != 1 << 23:
+                raise RuntimeError("saturation case has a first pivot that is not a power of two")
+            if bank is None or bank[1] != 0 or bank[0][0][0] != 32767:
+                raise RuntimeError("saturation case does not solve to cs 0 with c_0 saturated")
+
+    description = """
+Saturation: a synthetic stream with NCO_BASE 0, the FLL off and only filter tap h4 set, so B of
+an odd slot is the sum of the down-mixed values of the two even slots beside it. Even slots
+carry (%d, 0), so every estimator word has b = (4, 0), the jammer power sum of every window
+is a power of two and the first pivot's reciprocal is exact. Odd slots carry %d times a
+random binary envelope (transmit reference 0 or %d, ENV_SHIFT 8), a weight near 300 in the
+estimator's units, so both sets take cs = 0 and saturate c_0 to 32767. After the last close,
+full-scale receive samples saturate the down-mixer on both signs and full-scale transmit
+samples saturate the envelope byte.""" % (SATURATION_JAMMER, SATURATION_XMOD, SATURATION_TX)
+    run_case(root, "saturation", config, rx, tx, valid, description, adjust=check)
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     builders = {"workload": workload, "fll": fll, "delay": delays, "nojammer": nojammer,
-                "gaps": gaps, "restart": restart, "pause": pause, "nco": nco}
+                "gaps": gaps, "restart": restart, "pause": pause, "nco": nco,
+                "saturation": saturation}
     default_out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("--out", default=default_out)
     parser.add_argument("cases", nargs="*", default=list(builders),

@@ -85,3 +85,29 @@ input_ns = [0.0, 2.5]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "coef_sender"
+text = ["if (fresh) begin"]
+reason = "A transfer ends within about ten clk_smp cycles, in which the estimator can take at most the 64 words of the FIFO and two new ones. With six lanes a result leaves about 1,300 clk_est cycles after its close, when at most about 150 words of the next sub-block have been popped (one every 9 cycles), so the next result, 256 words on, never arrives during a transfer."
+
+[[coverage.exclude]]
+module = "fp_recip"
+text = ["if (result_exponent[8] || result_exponent == 9'd0) begin"]
+reason = "The reciprocal is taken only of a pivot that passed. Such a pivot is positive and at most its regularised diagonal, below 2**51, because every term subtracted from it is an entry of its row times the same entry over an earlier positive pivot, which is never negative. Its exponent field is at most 177, so the result's exponent is at least 76."
+
+[[coverage.exclude]]
+module = "solver"
+text = ["if (queue_count == 2'd2) begin"]
+reason = "The solver's schedule does not depend on the data. Every solve issues the same operations in the same cycles, up to the pivot that fails it, and in that schedule the write queue never holds two entries when a push and a pop meet."
+
+[[coverage.exclude]]
+module = "solver"
+text = ["end else if (sum_valid && busy) begin"]
+reason = "Window sums come only from the update after a close, and closes are at least 256 samples of 9 clk_est cycles (2,304 cycles) apart with six lanes, while a solve ends about 1,300 cycles after its close. A restart drops the partial sub-block and a clk_est reset clears busy, so no sum arrives during a solve."
+
+[[coverage.exclude]]
+module = "solver"
+text = ["if (pending == 4'd0 && queue_count == 2'd0) begin"]
+reason = "PHASE_FAIL is entered only from PHASE_RECIP, which follows a drain that waits for every result and queued write, and nothing issues in PHASE_RECIP. The fail step therefore never waits."

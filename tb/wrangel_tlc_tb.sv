@@ -1054,6 +1054,53 @@ module wrangel_tlc_tb;
     end
   endtask
 
+  // Pulse a fast-domain reset for less than one cycle of its clock
+  // The port falls 0.2 ns after a rising edge and rises before the next one, so the domain
+  // leaves reset before the other side of the FIFO has caught its status. STATUS must still
+  // show the reset until the post-reset fetch ends.
+  localparam real PULSE_WIDTH = 0.4;
+  localparam int PULSE_POLLS = 6;
+
+  task automatic pulse_fast_reset(input int domain);
+    logic [31:0] status;
+    logic [31:0] mask;
+    bit seen = 1'b0;
+    if (domain == SMP) begin
+      @(posedge clk_smp);
+      #0.2;
+      assert_fast_reset(SMP);
+      #PULSE_WIDTH;
+      rst_smp_n = 1'b1;
+      fork
+        begin
+          smp_cycles(4);
+          input_cycles.delete();
+          outputs_forbidden = 1'b0;
+          inputs_ignored = 1'b0;
+        end
+      join_none
+      mask = STATUS_SMP_RESET | STATUS_SMP_BUSY;
+    end else begin
+      @(posedge clk_est);
+      #0.2;
+      rst_est_n = 1'b0;
+      #PULSE_WIDTH;
+      rst_est_n = 1'b1;
+      if (sets_from_readback)
+        set_change_from = accepted_count + SUBBLOCK_SAMPLES - 12;
+      mask = STATUS_EST_RESET | STATUS_EST_BUSY;
+    end
+    note($sformatf("%s reset pulse of %0.1f ns", domain_name(domain), PULSE_WIDTH));
+
+    for (int i = 0; i < PULSE_POLLS && !seen; i++) begin
+      apb_read(REG_STATUS, status);
+      seen = (status & mask) != 0;
+    end
+    if (!seen)
+      fail($sformatf("STATUS never showed the %s reset pulse", domain_name(domain)));
+    wait_status_clear(mask, "after a reset pulse");
+  endtask
+
   function automatic logic [11:0] control_register(input int domain);
     return domain == SMP ? REG_SMP_CONTROL : REG_EST_CONTROL;
   endfunction
@@ -1504,17 +1551,22 @@ module wrangel_tlc_tb;
                      view.solve_cycles, solve_bound_max));
   endtask
 
-  // Sample path reset in mid-traffic, raced against a command, with a replay from reset after it
-  task automatic smp_reset_in_traffic(input logic [31:0] bits);
+  // The sample path's counters, FLL and active set read zero after its reset
+  task automatic expect_smp_cleared();
     snapshot_t view;
-    smp_cycles(7);
-    #0.37;
-    reset_race(SMP, bits, 1, 0.0, 0, 1'b1);
-    stop_stimulus();
     snapshot_smp(view);
     if (view.rx_samples != 0 || view.coef_sets != 0 || view.set != ZERO_SET || view.fll_corr != 0)
       fail($sformatf("sample path state after its reset: %0d samples, %0d sets, FLL %0d, set %h",
                      view.rx_samples, view.coef_sets, fll_correction(view), view.set));
+  endtask
+
+  // Sample path reset in mid-traffic, raced against a command, with a replay from reset after it
+  task automatic smp_reset_in_traffic(input logic [31:0] bits);
+    smp_cycles(7);
+    #0.37;
+    reset_race(SMP, bits, 1, 0.0, 0, 1'b1);
+    stop_stimulus();
+    expect_smp_cleared();
   endtask
 
   task automatic run_reset_smp();
@@ -1539,6 +1591,19 @@ module wrangel_tlc_tb;
 
     note("resets raced against commands");
     race_sweep(SMP);
+
+    note("replay from reset");
+    mark_estimator_counters();
+    start_checking(1'b1);
+    start_stimulus(0, stim_used);
+    wait_for_set(1, 2000);
+    play_until_sample(accepted_count + 64);
+
+    // The stream stops just before the pulse, so samples are still in the pipeline and the FIFO
+    stop_stimulus();
+    note("sample path reset pulse with samples in flight");
+    pulse_fast_reset(SMP);
+    expect_smp_cleared();
 
     note("replay from reset");
     mark_estimator_counters();
@@ -1587,6 +1652,18 @@ module wrangel_tlc_tb;
     reset_race(EST, APPLY_EST, 1, 0.0, 0, 1'b0);
     note("resets raced against commands");
     race_sweep(EST);
+    sets_before = active_set;
+    wait_for_set(sets_before + 1, 1500);
+
+    // Pulse in mid-traffic, then the next set must come from the restarted estimator
+    note("estimator reset pulse in mid-traffic");
+    pulse_fast_reset(EST);
+    snapshot_all(view);
+    if (view.subblocks != 0 || view.fifo_overflows != prior.fifo_overflows)
+      fail($sformatf("after the estimator reset pulse: %0d closes, overflows %0d then %0d",
+                     view.subblocks, prior.fifo_overflows, view.fifo_overflows));
+    if (view.set != known_set[active_set])
+      fail("the active set changed across the estimator reset pulse");
     sets_before = active_set;
     wait_for_set(sets_before + 1, 1500);
     play_until_sample(accepted_count + 32);
@@ -2021,6 +2098,29 @@ module wrangel_tlc_tb;
     latency_figure();
   endtask
 
+  // Saturated coefficients, an exact first pivot and full-scale samples
+  task automatic run_saturation();
+    bit loaded;
+    snapshot_t view;
+    begin_case("saturation", IRQ_COEF_SET, loaded);
+    if (!loaded)
+      return;
+    if (set_count != 2 || model_set[0][260:256] != 5'd0 || model_set[0][15:0] != 16'h7FFF)
+      fail("case saturation should solve two sets with cs 0 and c_0 saturated");
+    note("coefficients saturated at cs 0, then full-scale receive and transmit samples");
+    start_stimulus(0, stim_used);
+    wait_for_set(1, 2000);
+    expect_irq(IRQ_COEF_SET, "saturated set");
+    clear_irq(IRQ_COEF_SET, "saturated set");
+    play_to_end();
+    finish_case(1'b1);
+    snapshot_smp(view);
+    note($sformatf("SMP_COEF_SHIFT %0d, c_0 %s", view.set[260:256], iq(view.set[31:0])));
+    if (view.set[260:256] != 5'd0 || view.set[15:0] != 16'h7FFF)
+      fail("the active set does not hold cs 0 and the saturated c_0");
+    latency_figure();
+  endtask
+
   task automatic run_fifo_full();
     bit loaded;
     snapshot_t view;
@@ -2304,6 +2404,9 @@ module wrangel_tlc_tb;
       return;
     find_segments();
     note("stream with the configuration that the fetch and the applies delivered");
+
+    // No sub-block has closed since power_on, so the counters start from zero
+    counter_base = '{default: '0};
     start_checking(1'b1);
     start_stimulus(0, stim_used);
     paused_apply();
@@ -2315,13 +2418,143 @@ module wrangel_tlc_tb;
     latency_figure();
   endtask
 
+  // APB transfer on scan_clk
+  // With test_mode high the register file runs on scan_clk, so this transfer is driven on the
+  // falling scan_clk edge and bypasses the pclk driver, which stays idle meanwhile.
+  task automatic scan_apb_transfer(input bit immediate, input bit write, input logic [11:0] address,
+                                   input logic [31:0] data, output logic [31:0] read_data,
+                                   output bit error, output int waits);
+    if (!immediate)
+      @(negedge scan_clk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'd0;
+    @(negedge scan_clk);
+    penable = 1'b1;
+    waits = 0;
+    while (pready !== 1'b1) begin
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB %s of 0x%03h on scan_clk never completed", write ? "write" : "read",
+                       address));
+        break;
+      end
+      @(negedge scan_clk);
+    end
+    read_data = prdata;
+    error = pslverr === 1'b1;
+    @(negedge scan_clk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+  endtask
+
+  task automatic expect_scan_read(input logic [11:0] address, input logic [31:0] expected,
+                                  input string what);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    scan_apb_transfer(1'b0, 1'b0, address, 32'd0, value, error, waits);
+    if (error || value !== expected)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h with %s, expected 0x%08h", what, address,
+                     value, response_name(error), expected));
+  endtask
+
+  // Stop scan_clk low before test_mode changes
+  task automatic stop_scan_clock();
+    scan_clock_on = 1'b0;
+    wait (scan_clk === 1'b0);
+    #1.0;
+  endtask
+
+  localparam logic [31:0] TEST_ENABLE_VALUE = 32'h0000_000A;
+  localparam logic [31:0] SCAN_ENABLE_VALUE = 32'h0000_0005;
+  localparam int STOPPED_LINES = 256;
+  localparam int STOPPED_SCAN_CYCLES = 10;
+
+  task automatic run_test_mode();
+    bit loaded;
+    logic [31:0] id;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    load_case("workload", loaded);
+    if (!loaded)
+      return;
+    power_on();
+    apb_read(REG_ID, id);
+    apb_write(REG_IRQ_ENABLE, TEST_ENABLE_VALUE);
+
+    // Enter capture mode while pclk and scan_clk are low, so neither mux switches on an edge
+    note("test_mode high with scan_en low: the register file runs on scan_clk");
+    @(negedge pclk);
+    #0.5;
+    test_mode = 1'b1;
+    scan_clock_on = 1'b1;
+
+    // scan_en never falls here, so neither fast domain gets a clock pulse. Samples must not
+    // leave, and the estimator cannot acknowledge the transfer that follows its reset.
+    note("samples and an estimator reset while the fast clocks are stopped");
+    inputs_ignored = 1'b1;
+    start_stimulus(0, STOPPED_LINES);
+    rst_est_n = 1'b0;
+    #SCAN_PERIOD;
+    rst_est_n = 1'b1;
+    repeat (STOPPED_SCAN_CYCLES) @(negedge scan_clk);
+    scan_apb_transfer(1'b0, 1'b0, REG_STATUS, 32'd0, value, error, waits);
+    note($sformatf("STATUS on scan_clk after rst_est_n: 0x%0h", value));
+    if ((value & STATUS_EST_RESET) != 0 || (value & STATUS_EST_BUSY) == 0)
+      fail($sformatf("STATUS reads 0x%0h with clk_est stopped after its reset, expected EST_BUSY alone",
+                     value));
+    play_to_end();
+    smp_cycles(LATENCY_LIMIT + 8);
+
+    expect_scan_read(REG_ID, id, "ID on scan_clk");
+    expect_scan_read(REG_IRQ_ENABLE, TEST_ENABLE_VALUE, "IRQ_ENABLE kept into test mode");
+    scan_apb_transfer(1'b0, 1'b1, REG_IRQ_ENABLE, SCAN_ENABLE_VALUE, value, error, waits);
+    if (error)
+      fail("write of IRQ_ENABLE on scan_clk gave PSLVERR");
+    expect_scan_read(REG_IRQ_ENABLE, SCAN_ENABLE_VALUE, "IRQ_ENABLE written on scan_clk");
+
+    // The port drives the reset directly, so an access in the first cycle after it has no wait
+    note("presetn in test mode, then a read in the first scan_clk cycle after it");
+    @(negedge scan_clk);
+    #1.0;
+    presetn = 1'b0;
+    #(SCAN_PERIOD * 2);
+    @(negedge scan_clk);
+    #0.5;
+    presetn = 1'b1;
+    scan_apb_transfer(1'b1, 1'b0, REG_IRQ_ENABLE, 32'd0, value, error, waits);
+    note($sformatf("IRQ_ENABLE read in the first scan_clk cycle after presetn: 0x%08h, %0d wait states, %s",
+                   value, waits, response_name(error)));
+    if (error || value != 32'd0 || waits != 0)
+      fail("presetn in test mode did not reset the register file directly");
+
+    // Back to functional mode from a full reset
+    note("test_mode low and a power-on reset");
+    stop_scan_clock();
+    @(negedge pclk);
+    #0.5;
+    test_mode = 1'b0;
+    power_on();
+    expect_register(REG_STATUS, 32'd0, "STATUS after test mode");
+    expect_register(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after test mode");
+    latency_figure();
+  endtask
+
   // Run selection
   // Each run is a process of its own, which keeps every generated function small.
   int run_code = -1;
   event run_start;
 
   initial begin : main
-    string names [10] = '{"workload", "reset_smp", "reset_est", "reset_apb", "gaps", "fll", "delay", "singular", "fifo_full", "apb"};
+    string names [12] = '{"workload", "reset_smp", "reset_est", "reset_apb", "gaps", "fll", "delay", "singular", "fifo_full", "apb",
+                          "saturation", "test_mode"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", smp_period))
@@ -2414,6 +2647,22 @@ module wrangel_tlc_tb;
     @(run_start);
     if (run_code == 9) begin
       run_apb();
+      finish_run();
+    end
+  end
+
+  initial begin : saturation_run
+    @(run_start);
+    if (run_code == 10) begin
+      run_saturation();
+      finish_run();
+    end
+  end
+
+  initial begin : test_mode_run
+    @(run_start);
+    if (run_code == 11) begin
+      run_test_mode();
       finish_run();
     end
   end
