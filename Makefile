@@ -29,7 +29,10 @@ GLOBAL_PLACE_INPUTS := flow/check_constraints.tcl flow/scan_stitch.tcl
 PLACE_INPUTS :=
 CTS_INPUTS := flow/clock_tree.tcl flow/cts.tcl flow/cts_repair.tcl
 ROUTE_INPUTS :=
-FINAL_INPUTS :=
+FINAL_INPUTS := flow/final_rc.tcl
+
+# Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7
+FINAL_SETTINGS := PRE_FINAL_REPORT_TCL=$(abspath flow/final_rc.tcl) GDS_ALLOW_EMPTY='fake.*'
 
 # Synthesis reads only the first sections of the design configuration, up to the analysis corners
 SYNTH_SETTINGS = $(shell sed -n '/^\# Sources/,/^\# Analysis corners/p' flow/config.mk)
@@ -60,7 +63,7 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$< $(ROUTE_INPUTS))
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
-	$(call stamp,$< $(FINAL_INPUTS))
+	$(call stamp,$< $(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 # Synthesis
 synth: $(OUT)/synth.odb $(OUT)/check_sdc.ok
@@ -119,7 +122,7 @@ $(OUT)/route.odb: $(STAMPS)/route.sha $(OUT)/cts.odb
 
 final: $(OUT)/final.odb
 $(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/route.odb
-	$(ORFS) do-finish
+	$(ORFS) $(FINAL_SETTINGS) do-finish do-gds
 	ln -f $(RESULTS)/6_final.odb $@
 	ln -f $(RESULTS)/6_final.gds $(OUT)/final.gds
 
@@ -143,7 +146,8 @@ clock-report:
 	  grep "^clock_report:" $(OUT)/clock_report_{}.log; exit $$status'
 
 # Static IR drop on the placed grid
-ir-drop: $(OUT)/place.odb
+ir-drop:
+	test -f $(OUT)/place.odb
 	IR_ODB=$(OUT)/place.odb IR_SDC=constraints/$(DESIGN)_flow.sdc FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit -threads $(THREADS) flow/ir_drop.tcl 2>&1 | tee $(OUT)/ir_drop.log
 	grep "^ir_drop:" $(OUT)/ir_drop.log
@@ -158,6 +162,7 @@ picture:
 	SNAP_CSV=$(OUT)/picture.csv SNAP_MVG=$(OUT)/picture.mvg SNAP_PNG=$(OUT)/reports/place.png python3 scripts/layout_picture.py
 
 # Placed timing at the slow corner, func mode with the OCC gates passing their clocks
-place-timing: $(OUT)/place.odb
+place-timing:
+	test -f $(OUT)/place.odb
 	TIMING_ODB=$(OUT)/place.odb TIMING_SDC=constraints/$(DESIGN)_func.sdc \
 	  openroad -no_init -exit -threads $(THREADS) scripts/place_timing.tcl | tee $(OUT)/place_timing.log | grep -E "^(timing|path):"

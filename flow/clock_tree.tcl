@@ -1,8 +1,12 @@
 # Wrangel-TLC clock tree settings and shared procedures
-set trunk_cell BUFx16f_ASAP7_75t_L
-set tap_sinks 480
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set mux_cell AO22x2_ASAP7_75t_SL
+set tap_sinks 240
+set taps_per_branch 8
 set pad_step_ps 12.0
-set sram_cell BUFx8_ASAP7_75t_L
+set sram_cell BUFx8_ASAP7_75t_SL
+set repeater_distance_um 60.0
 
 # Fast domains: clock, OCC, edge of the clock port
 set fast_domains {

@@ -76,6 +76,40 @@ foreach {clock settings} $fast_domains {
   }
 }
 
+# Upsize each OCC mux, which drives the whole tree below it
+foreach occ {u_occ_est u_occ_smp u_pclk_mux} {
+  set mux [$block findInst $occ/u_mux]
+  if {$mux eq "NULL"} {
+    utl::error FLW 934 "cts: $occ/u_mux not found"
+  }
+  $mux swapMaster [[ord::get_db] findMaster $mux_cell]
+}
+
+# Repeat a long port net halfway to its OCC
+foreach {clock settings} $fast_domains {
+  set occ [dict get $settings occ]
+  set port_buffer [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+  set buffered [output_net $port_buffer]
+  lassign [inst_center $port_buffer] px py
+  lassign [inst_center [$block findInst $occ/u_gate]] gx gy
+  set distance [um [expr {abs($px - $gx) + abs($py - $gy)}]]
+  if {$distance > $repeater_distance_um} {
+    insert_buffer -net [$buffered getName] -buffer_cell $trunk_cell \
+      -location [list [um [expr {($px + $gx) / 2}]] [um [expr {($py + $gy) / 2}]]] \
+      -buffer_name clock_repeater_$clock -net_name ${clock}_repeated
+  }
+  puts [format "cts: %s port buffer %.1f um from its OCC" $clock $distance]
+}
+
+# Give each mux its own scan_clk buffer, so that the three scan_clk paths differ only by their wires
+foreach occ {u_occ_est u_occ_smp u_pclk_mux} {
+  set pin [$block findITerm $occ/u_mux/B1]
+  lassign [inst_center [$pin getInst]] mx my
+  insert_buffer -net [[$pin getNet] getName] -load_pins [list [get_pins $occ/u_mux/B1]] \
+    -buffer_cell $trunk_cell -location [list [um $mx] [um $my]] \
+    -buffer_name clock_scan_$occ -net_name scan_clk_$occ
+}
+
 # Disconnect the SRAM clock pins, noting the registers each one exchanges data with
 set srams {}
 foreach {clock settings} $fast_domains {
@@ -106,6 +140,15 @@ foreach {clock settings} $fast_domains {
   }
 }
 
+# Own trunks with the stock builder below, or the stock builder alone from each OCC
+set style [expr {[info exists ::env(CTS_STYLE)] ? $::env(CTS_STYLE) : "stock"}]
+puts "cts: style $style"
+if {$style eq "stock"} {
+  repair_clock_inverters
+  clock_tree_synthesis -root_buf $trunk_cell -buf_list $tree_cells -sink_clustering_enable -balance_levels \
+    -apply_ndr none -repair_clock_nets
+} elseif {$style eq "trunk"} {
+
 # Double-width, double-spacing rule for the trunk on M6 and M7
 set tech [ord::get_db_tech]
 set widths {}
@@ -117,40 +160,10 @@ foreach layer {M6 M7} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
-# Tap buffer at a point on the trunk, taking the given sinks
-proc make_tap {name center source sinks} {
-  set block [ord::get_db_block]
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] $name]
-  $tap setLocation {*}$center
-  $tap setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$tap findITerm A] connect $source
-  [$tap findITerm Y] connect $net
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return $name
-}
-
-# Build each trunk: a root buffer at the OCC and taps per cluster of sinks
-set trunk_master [[ord::get_db] findMaster $trunk_cell]
-set tree_nets {}
-foreach {clock settings} $fast_domains {
-  set occ [dict get $settings occ]
-  set root_net [occ_output $occ]
-  set sinks {}
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend sinks $iterm }
-  }
-  set points {}
-  foreach iterm $sinks { lappend points [inst_center [$iterm getInst]] }
-
-  # Seed the clusters on a grid over the sinks, then run Lloyd's iterations
-  set taps [expr {max(1, int(ceil([llength $sinks] / double($tap_sinks))))}]
-  set columns [expr {max(1, int(round(sqrt($taps / 1.5))))}]
-  set rows [expr {int(ceil($taps / double($columns)))}]
+# Split points into about count clusters: seeds on a grid over them, then Lloyd's iterations
+proc cluster_points {points count} {
+  set columns [expr {max(1, int(round(sqrt($count / 1.5))))}]
+  set rows [expr {int(ceil($count / double($columns)))}]
   set xs [lsort -integer [lmap point $points { lindex $point 0 }]]
   set ys [lsort -integer [lmap point $points { lindex $point 1 }]]
   set x0 [lindex $xs 0]
@@ -164,6 +177,7 @@ foreach {clock settings} $fast_domains {
                             [expr {$y0 + ($y1 - $y0) * (2 * $row + 1) / (2 * $rows)}]]
     }
   }
+  set groups {}
   for {set pass 0} {$pass < 20} {incr pass} {
     array unset member
     set index 0
@@ -197,6 +211,44 @@ foreach {clock settings} $fast_domains {
       lappend groups $group
     }
   }
+  return [list $centers $groups]
+}
+
+# Tap buffer at a point on the trunk, taking the given sinks
+proc make_tap {name center source sinks} {
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] $name]
+  $tap setLocation {*}$center
+  $tap setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $source
+  [$tap findITerm Y] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $name
+}
+
+# Build each trunk: a root buffer at the OCC and taps per cluster of sinks
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set tree_nets {}
+foreach {clock settings} $fast_domains {
+  set occ [dict get $settings occ]
+  set root_net [occ_output $occ]
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set points {}
+  foreach iterm $sinks { lappend points [inst_center [$iterm getInst]] }
+
+  # Clusters of sinks, and branches that each feed about eight clusters
+  set taps [expr {max(1, int(ceil([llength $sinks] / double($tap_sinks))))}]
+  lassign [cluster_points $points $taps] centers groups
+  set branches [expr {max(1, int(ceil([llength $centers] / double($taps_per_branch))))}]
+  lassign [cluster_points $centers $branches] branch_centers branch_groups
 
   # Root buffer beside the OCC mux
   set suffix [string range $clock 4 end]
@@ -208,11 +260,32 @@ foreach {clock settings} $fast_domains {
   $trunk_net setSigType CLOCK
   [$root findITerm A] connect $root_net
   [$root findITerm Y] connect $trunk_net
+  assign_ndr -ndr clock_trunk -net [$root_net getName]
+  assign_ndr -ndr clock_trunk -net [$trunk_net getName]
+
+  # Branch buffers on the trunk, each at the middle of its clusters
+  set source_of {}
+  set b 0
+  foreach branch_center $branch_centers branch_group $branch_groups {
+    set branch [odb::dbInst_create $block $trunk_master clock_branch_${suffix}_$b]
+    $branch setLocation {*}$branch_center
+    $branch setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block clock_branch_${suffix}_$b]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $trunk_net
+    [$branch findITerm Y] connect $branch_net
+    assign_ndr -ndr clock_trunk -net [$branch_net getName]
+    foreach index $branch_group {
+      dict set source_of $index $branch_net
+    }
+    incr b
+  }
 
   # Two taps per cluster: one drives the clock gates straight off the trunk, the other the
   # ungated registers through a stock subtree, so both reach their registers about one tree level later
   set k 0
   foreach center $centers group $groups {
+    set source [dict get $source_of $k]
     set gate_sinks {}
     set register_sinks {}
     foreach index $group {
@@ -224,13 +297,13 @@ foreach {clock settings} $fast_domains {
       }
     }
     if {[llength $register_sinks]} {
-      lappend tree_nets [make_tap clock_tap_${suffix}_$k $center $trunk_net $register_sinks]
+      lappend tree_nets [make_tap clock_tap_${suffix}_$k $center $source $register_sinks]
     }
     if {[llength $gate_sinks]} {
       set gate_points [lmap iterm $gate_sinks { inst_center [$iterm getInst] }]
       set gate_center [list [expr {[tcl::mathop::+ {*}[lmap point $gate_points { lindex $point 0 }]] / [llength $gate_points]}] \
                             [expr {[tcl::mathop::+ {*}[lmap point $gate_points { lindex $point 1 }]] / [llength $gate_points]}]]
-      make_tap clock_gate_tap_${suffix}_$k $gate_center $trunk_net $gate_sinks
+      make_tap clock_gate_tap_${suffix}_$k $gate_center $source $gate_sinks
       foreach iterm $gate_sinks {
         lappend tree_nets [[output_net [$iterm getInst]] getName]
       }
@@ -239,11 +312,8 @@ foreach {clock settings} $fast_domains {
       [um [lindex $center 0]] [um [lindex $center 1]] [llength $register_sinks] [llength $gate_sinks]]
     incr k
   }
-  assign_ndr -ndr clock_trunk -net [$root_net getName]
-  assign_ndr -ndr clock_trunk -net [$trunk_net getName]
-
   set gates [llength [lsearch -all -glob [lmap iterm $sinks { master_of $iterm }] ICG*]]
-  puts "cts: $clock trunk has $k clusters over [llength $sinks] sinks, $gates clock gates among them"
+  puts "cts: $clock trunk has $b branches and $k clusters over [llength $sinks] sinks, $gates clock gates among them"
 }
 foreach iterm [[occ_output u_pclk_mux] getITerms] {
   set inst [$iterm getInst]
@@ -256,7 +326,10 @@ lappend tree_nets [[occ_output u_pclk_mux] getName]
 # Stock builder below the taps, one tree per listed net
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [join [lsort -unique $tree_nets]] -sink_clustering_enable -balance_levels \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -apply_ndr none -repair_clock_nets
+  -buf_list $tree_cells -apply_ndr none -repair_clock_nets
+} else {
+  utl::error FLW 935 "cts: unknown style $style"
+}
 puts "cts: tree built after [expr {[clock seconds] - $start_seconds}] s"
 
 # Hand over to the repair session, with the SRAM clock pins still to connect

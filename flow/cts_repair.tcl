@@ -40,7 +40,7 @@ proc pad_net {net clock target step} {
     if {$before ne "" && $after ne ""} { set stage [expr {max($step, $after - $before)}] }
   }
   if {$target - $latest >= $stage} {
-    set cell [expr {[string match BUF* [master_of $driver]] ? [master_of $driver] : "BUFx8_ASAP7_75t_L"}]
+    set cell [expr {[string match BUF* [master_of $driver]] ? [master_of $driver] : $::sram_cell}]
     lassign [inst_center [$driver getInst]] x y
     insert_buffer -net [$net getName] -buffer_cell $cell -location [list [um $x] [um $y]] -buffer_name clock_pad
     return 1
