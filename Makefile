@@ -27,8 +27,13 @@ SYNTH_INPUTS = $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_grid.tcl
 GLOBAL_PLACE_INPUTS := flow/check_constraints.tcl flow/scan_stitch.tcl
 PLACE_INPUTS :=
-CTS_INPUTS := flow/clock_tree.tcl flow/cts.tcl flow/cts_repair.tcl
+CTS_INPUTS := flow/clock_tree.tcl flow/cts.tcl flow/cts_repair.tcl flow/cts_timing.tcl
+
+# Repair after the tree and at global route keeps 5 ps of hold margin over the constraints' 10 ps of
+# hold uncertainty. With 15 ps the first tree had 28,301 endpoints to repair against 8,682 that miss.
+REPAIR_SETTINGS := HOLD_SLACK_MARGIN=5
 ROUTE_INPUTS :=
+ECO_INPUTS := flow/eco.tcl
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7
@@ -44,7 +49,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route final signoff ci-flow check-floorplan clock-report ir-drop clean FORCE picture place-timing
+.PHONY: all synth floorplan global_place place cts route eco final signoff ci-flow check-floorplan clock-report ir-drop clean FORCE picture place-timing
 
 all: place
 
@@ -59,10 +64,12 @@ $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
 $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 	$(call stamp,$< $(PLACE_INPUTS))
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$< $(CTS_INPUTS))
+	$(call stamp,$< $(CTS_INPUTS),$(REPAIR_SETTINGS))
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	$(call stamp,$< $(ROUTE_INPUTS))
-$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$< $(ROUTE_INPUTS),$(REPAIR_SETTINGS))
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$< $(ECO_INPUTS),$(REPAIR_SETTINGS))
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$< $(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 # Synthesis
@@ -104,24 +111,36 @@ $(OUT)/place.odb: $(STAMPS)/place.sha $(OUT)/global_place.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ln -f $(RESULTS)/3_place.odb $@
 
-# Clock tree in two sessions: OCCs, trunks and stock subtrees, then padding, SRAM clocks and timing repair.
+# Clock tree in three sessions: OCCs and trees, then padding, SRAM clocks and scan_clk balance, then timing repair.
 # ORFS declares its run target in lower-case .phony, so a file named run beside this Makefile would stop it.
 cts: $(OUT)/cts.odb
 $(OUT)/cts.odb: $(STAMPS)/cts.sha $(OUT)/place.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts_tree
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_repair.tcl) RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_repair.tcl) RUN_LOG_NAME_STEM=4_1_cts_balance
+	$(ORFS) $(REPAIR_SETTINGS) run RUN_SCRIPT=$(abspath flow/cts_timing.tcl) RUN_LOG_NAME_STEM=4_1_cts
 	grep "^cts:" $(OUT)/logs/4_1_cts.log | tail -n 6
 	$(ORFS) do-4_cts
 	ln -f $(RESULTS)/4_cts.odb $@
 
-# Routing and final views, stock stages for now
+# Routing, stock stages
 route: $(OUT)/route.odb
 $(OUT)/route.odb: $(STAMPS)/route.sha $(OUT)/cts.odb
-	$(ORFS) do-route
+	$(ORFS) $(REPAIR_SETTINGS) do-route
 	ln -f $(RESULTS)/5_route.odb $@
 
+# Last repairs on the extracted routed database; the finishing stage reads 5_route.*, so the result
+# replaces those files (unlinked first, as route.odb is a hard link to 5_route.odb)
+eco: $(OUT)/eco.odb
+$(OUT)/eco.odb: $(STAMPS)/eco.sha $(OUT)/route.odb
+	$(ORFS) $(REPAIR_SETTINGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	grep "^eco:" $(OUT)/logs/5_4_eco.log
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	ln -f $(RESULTS)/5_4_eco.odb $@
+
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/route.odb
+$(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/eco.odb
 	$(ORFS) $(FINAL_SETTINGS) do-finish do-gds
 	ln -f $(RESULTS)/6_final.odb $@
 	ln -f $(RESULTS)/6_final.gds $(OUT)/final.gds

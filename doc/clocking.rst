@@ -191,9 +191,26 @@ Clock trees
 Each fast tree has at most 350 ps of insertion delay from its port to the
 flops at SS with the late derate, about 333 ps before it. The port buffer,
 the OCC gate and its mux take up to 100 ps, which leaves about 230 ps below
-the OCC. The trunk from each OCC is built with BUFx16f on M6 and M7 under a
-double-width rule, and the stock tree builder balances each gated subtree
-below it.
+the OCC.
+
+Each tree is built by the stock tree builder from its OCC mux, with SLVT
+buffers (BUFx4 to BUFx12, BUFx16f at the root) and M5 wire estimates. The
+OCC is moved to its domain's register centroid, its mux is upsized, and a
+port net longer than 60 um gets a repeater halfway. Shallow subtrees are
+then padded with copies of their drivers until the register arrivals are
+within one buffer stage. An own trunk of BUFx16f on M6 and M7 under a
+double-width rule, with the stock builder below it, is kept as an option
+(``CTS_STYLE=trunk``). On the placed database it gave 136 ps of register
+skew on clk_est against 87 ps with the stock builder, so the stock builder
+is used.
+
+In shift every tree runs on scan_clk, so the trees' scan_clk arrivals must
+match to keep the hold repair of crossings small. Each mux has its own
+scan_clk buffer, and BUFx4 delay stages are added ahead of the earlier muxes
+until the mean arrivals agree within 15 ps. Without this, the pclk tree
+arrived about 260 ps before the fast trees, and 2,300 crossing endpoints
+missed hold in shift by up to 214 ps. The functional clocks are not changed
+by these stages.
 
 Skew is at most 80 ps at SS. The 5% derate on the unshared part of two
 clock paths costs up to 28 ps of it, which leaves 52 ps of physical skew.

@@ -1,4 +1,4 @@
-# Wrangel-TLC clock tree padding, SRAM clocks and repair
+# Wrangel-TLC clock tree padding, SRAM clocks and scan_clk balance
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_tree.odb 3_place.sdc
 source $::env(PROJECT_FLOW)/clock_tree.tcl
@@ -151,29 +151,45 @@ foreach sram $srams {
   }
 }
 
+# Match the scan_clk arrivals of the three trees, so that crossings in shift need little hold repair.
+# Delay goes only on each mux's scan_clk input, which leaves the functional clocks as they are.
+proc scan_arrival {occ} {
+  set times {}
+  set index 0
+  foreach iterm [tree_sinks [occ_output $occ]] {
+    if {[incr index] % 8} continue
+    set time [clock_arrival [iterm_pin $iterm] scan_clk slow]
+    if {$time ne ""} { lappend times $time }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set scan_roots {u_occ_est u_occ_smp u_pclk_mux}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set means {}
+  foreach occ $scan_roots { dict set means $occ [scan_arrival $occ] }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts "cts: scan_clk pass $pass, mean arrivals [join [lmap {occ mean} $means { format "%s %.1f" $occ $mean }] {, }] ps"
+  set inserted 0
+  foreach occ $scan_roots {
+    set lag [expr {$target - [dict get $means $occ]}]
+    if {$lag < $scan_step_ps} continue
+    set pin [[ord::get_db_block] findITerm $occ/u_mux/B1]
+    lassign [inst_center [$pin getInst]] x y
+    set count [expr {max(1, int($lag / $scan_buffer_ps))}]
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -net [[$pin getNet] getName] -load_pins [list [get_pins $occ/u_mux/B1]] \
+        -buffer_cell $scan_delay_cell -location [list [um $x] [um $y]] -buffer_name clock_scan_delay
+      incr inserted
+    }
+  }
+  if {!$inserted} break
+  retime
+}
+
 # Legalise the tree, OCCs and pads
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 retime
 puts "cts: tree finished after [expr {[clock seconds] - $start_seconds}] s"
 
-# Port budgets follow the tree, so the constraints are read again before repair
-set ::clock_tree_built 1
-source $::env(CLOCK_TREE_SDC)
-set_propagated_clock [all_clocks]
-set cells_before [llength [$block getInsts]]
-set hold_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
-repair_timing_helper
-set hold_after [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
-puts "cts: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells, [expr {$hold_after - $hold_before}] of them hold buffers"
-
-detailed_placement
-check_placement -verbose
-retime
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-puts "cts: stage finished after [expr {[clock seconds] - $start_seconds}] s"
-
-write_db $::env(RESULTS_DIR)/4_1_cts.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb

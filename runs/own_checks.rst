@@ -45,6 +45,11 @@ committed.
      - A placed database with a third of the cells swapped to SLVT and the
        core narrowed by 20 um
      - 16 FAIL lines in capture mode, exit 1
+   * - ``flow/eco.tcl``
+     - The flow's example design gcd on asap7, routed, with its
+       ``5_3_fillcell.odb`` removed; the same with detailed routing cut to
+       one iteration
+     - FLW-0940 (input missing); FLW-0941 with 9 routing violations left
    * - Testbench, latency
      - A stand-in design with 41 cycles of latency
      - BENCH FAIL on the 40-cycle bound

@@ -1,0 +1,184 @@
+# Wrangel-TLC routed ECO
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set input_odb $::env(RESULTS_DIR)/5_3_fillcell.odb
+if {![file exists $input_odb]} {
+  utl::error FLW 940 "eco: $input_odb is missing"
+}
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set start_seconds [clock seconds]
+
+# Extract in a child session and annotate every corner.
+# extract_parasitics rewrites the wires it reads (odb::orderWires), which left thousands of shorts
+# and min-area errors in the database it ran on, so it never runs on the one that is routed and written here.
+proc annotate_routed_rc {odb spef} {
+  set log $::env(LOG_DIR)/[file rootname [file tail $spef]]_rcx.log
+  puts "eco: extracting [file tail $odb] into [file tail $spef]"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) > $log << "
+    if {\[catch {
+      read_db $odb
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $spef
+    } message\]} {
+      puts \"eco: extraction failed: \$message\"
+      exit 1
+    }
+    exit 0
+  " 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Report slack by corner and the design rule violations
+proc report_eco {when} {
+  set unit [sta::unit_scale_abbrev_suffix time]
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %-6s %-5s setup slack %7.1f %s, TNS %8.1f %s; hold slack %7.1f %s, TNS %8.1f %s" \
+      $when $corner [worst_slack -max -corner $corner] $unit [total_negative_slack -max -corner $corner] $unit \
+      [worst_slack -min -corner $corner] $unit [total_negative_slack -min -corner $corner] $unit]
+  }
+
+  # Count only after report_check_types, since the fanout count crashes before the fanout check has run
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_4_eco_$when.rpt
+  puts [format "eco: %-6s violations: max slew %d, max capacitance %d, max fanout %d" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+annotate_routed_rc $input_odb $::env(RESULTS_DIR)/5_4_eco_before.spef
+report_eco before
+
+# Record every cell and the pins of every signal net
+remove_fillers
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { concat [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+
+# Load the stored guides before repair, because the router holds no routes for a database read
+# from disk and the resizer then stops with RSZ-0074. repair_design does not select the routed source itself.
+if {![grt::have_routes]} {
+  utl::error FLW 943 "eco: $input_odb holds no global route guides"
+}
+est::set_parasitics_src detailed_routing
+global_route -start_incremental
+
+# Repair on the extracted parasitics
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalise new, resized and moved cells around the others
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists cell_before($name)] &&
+      $cell_before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: [llength $held] cells held in place"
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Remove the wires of every net whose pins changed or moved
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists cell_before($name)] ||
+      $cell_before($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    set changed($name) 1
+    incr changed_cells
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[info exists changed([[$iterm getInst] getName])]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route again"
+
+# Route with the settings of the detailed-route stage
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1"
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [concat -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log $route_args]
+detailed_route {*}$route_args
+
+# Repair antennas on the new wires
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+}
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+
+# Stop on routing violations or open nets
+set violations [drt::detailed_route_num_drvs]
+puts "eco: detailed route left $violations violations, $antenna_nets nets over the antenna ratio"
+if {$violations > 0} {
+  utl::error FLW 941 "eco: detailed route left $violations violations, see $drc_report"
+}
+if {![design_is_routed]} {
+  utl::error FLW 942 "eco: nets are left unrouted"
+}
+
+# Fill, connect supplies and write
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+
+annotate_routed_rc $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_eco.spef
+report_eco after
+puts "eco: finished after [expr {[clock seconds] - $start_seconds}] s"
