@@ -164,10 +164,11 @@ clock-report:
 	  openroad -no_init -exit scripts/clock_report.tcl > $(OUT)/clock_report_{}.log 2>&1; status=$$?; \
 	  grep "^clock_report:" $(OUT)/clock_report_{}.log; exit $$status'
 
-# Static IR drop on the placed grid
+# Static IR drop on the placed or a later grid
+IR_CHECK_ODB ?= $(OUT)/place.odb
 ir-drop:
-	test -f $(OUT)/place.odb
-	IR_ODB=$(OUT)/place.odb IR_SDC=constraints/$(DESIGN)_flow.sdc FLOW_HOME=$(FLOW_HOME) \
+	test -f $(IR_CHECK_ODB)
+	IR_ODB=$(IR_CHECK_ODB) IR_SDC=constraints/$(DESIGN)_flow.sdc FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit -threads $(THREADS) flow/ir_drop.tcl 2>&1 | tee $(OUT)/ir_drop.log
 	grep "^ir_drop:" $(OUT)/ir_drop.log
 

@@ -157,6 +157,16 @@ and are built with the clock trees.
        orientation, routing layers, chain count
      - B3
 
+Netlist simulation
+------------------
+
+The sign-off tool runs every bench run on the synthesised netlist from three
+random starts and from all ones. All twelve runs pass (433 s on three
+cores). The first such run found that the apb run's pause case read a
+random counter base, since the bench variable was set only by the cases that
+start with ``begin_case``. The base is now zero there, as no sub-block has
+closed since power-on.
+
 Mutants
 -------
 

@@ -8,6 +8,14 @@ if {![file exists $input_odb]} {
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
+
+# Rename each net that shares its name with an instance, since a Verilog reader refuses the pair
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "eco: net [$net getName] renamed, as an instance has its name"
+    $net rename [$net getName]_net
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set start_seconds [clock seconds]
@@ -76,6 +84,22 @@ if {![grt::have_routes]} {
 }
 est::set_parasitics_src detailed_routing
 global_route -start_incremental
+
+# Buffer each output driven straight by a register, as the scan outputs come from the stitch after the flow buffered the ports
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 1000), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 1000), [$core yMax] - 1000)}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name output_[$bterm getName]
+  puts "eco: output buffer for [$bterm getName]"
+}
 
 # Repair on the extracted parasitics
 repair_design_helper

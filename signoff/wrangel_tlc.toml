@@ -111,3 +111,32 @@ reason = "Window sums come only from the update after a close, and closes are at
 module = "solver"
 text = ["if (pending == 4'd0 && queue_count == 2'd0) begin"]
 reason = "PHASE_FAIL is entered only from PHASE_RECIP, which follows a drain that waits for every result and queued write, and nothing issues in PHASE_RECIP. The fail step therefore never waits."
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["presetn", "rst_est_n", "rst_smp_n"]
+reason = "With test_mode high each reset bypasses its synchroniser and reaches its registers directly. The tester holds every reset still through a capture."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_smp_n", "rst_est_n", "presetn"]
+reason = "Each reset is asserted asynchronously and released through a two-flop synchroniser on its own clock."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_rst_smp.stage2", "u_rst_est.stage2", "u_rst_apb.stage2"]
+reason = "Reset-status catch: a domain's synchronised reset sets a flop of each other domain asynchronously, which holds until a two-flop synchroniser on that domain's clock has passed it, so a reset shorter than a receiving cycle is still seen. The reset_smp, reset_est and reset_apb bench runs test it, the reset_est run swept over 8 points of a coefficient transfer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_control", "u_regs.smp_shadow", "u_regs.est_shadow", "u_smp_cfg.snapshot_counters", "u_smp_cfg.snapshot_bank_high", "u_smp_cfg.snapshot_bank_middle", "u_smp_cfg.snapshot_bank_low", "u_est_cfg.snapshot", "u_coef_tx.coef_bank"]
+reason = "Held words of four-phase handshakes: shadow configuration, status snapshots and the coefficient bank stay still from the request until the acknowledge, and the receiving registers load only on the synchronised request or acknowledge."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_coef_rx.coef_ack", "u_coef_tx.coef_req", "u_est_cfg.cfg_ack", "u_est_cfg.event_req", "u_est_cfg.fetch_req", "u_est_cfg.snap_ack", "u_est_status_smp.u_sync.q", "u_fifo.rd_gray", "u_fifo.taken_bin[6]", "u_fifo.wr_bin[6]", "u_fifo.wr_gray", "u_regs.cfg_req", "u_regs.event_ack", "u_regs.snap_req", "u_smp_cfg.cfg_ack", "u_smp_cfg.event_req", "u_smp_cfg.fetch_req", "u_smp_cfg.snap_ack", "u_smp_status_est.u_sync.q", "u_solver.busy"]
+reason = "Request and acknowledge levels of the four-phase handshakes, the FIFO's Gray pointers (their top bit is shared with the binary counts, which synthesis merged), the solver's busy flag and the reset-status flags, each into a two-flop synchroniser."
