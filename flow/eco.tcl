@@ -85,6 +85,50 @@ if {![grt::have_routes]} {
 est::set_parasitics_src detailed_routing
 global_route -start_incremental
 
+# Take each SRAM clock from above any clock gate, as every SRAM runs on its domain's free clock.
+# The tree stage hangs an SRAM's own buffer beside a partner register's leaf, which can lie below a gate.
+proc single_load {net} {
+  return [expr {[llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]] == 1}]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
+
+    # Climb the SRAM's own buffers
+    set head $iterm
+    set net [$iterm getNet]
+    while {[$net getFirstOutput] ne "NULL"} {
+      set cell [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$cell getMaster] getName]] || ![single_load $net]} break
+      set head [$cell findITerm A]
+      set net [$head getNet]
+    }
+
+    # Find the highest clock gate above them
+    set gate ""
+    set above $net
+    while {[$above getFirstOutput] ne "NULL"} {
+      set cell [[$above getFirstOutput] getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate $cell
+        set above [[$cell findITerm CLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        set above [[$cell findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$gate ne ""} {
+      set free [[$gate findITerm CLK] getNet]
+      $head disconnect
+      $head connect $free
+      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] now clocked from [$free getName], above [$gate getName]"
+    }
+  }
+}
+
 # Buffer each output driven straight by a register, as the scan outputs come from the stitch after the flow buffered the ports
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
