@@ -9,6 +9,23 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_thread_count $::env(NUM_CORES)
 
+# Routing violations left by the routing stage, and their nets, which are routed again here
+set drc_before 0
+set drc_nets {}
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_report]} {
+  utl::error FLW 944 "eco: $route_report is missing"
+}
+set file [open $route_report]
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type:*" $line]} { incr drc_before }
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    lappend drc_nets [string map {"\\" ""} $name]
+  }
+}
+close $file
+puts "eco: routing stage left $drc_before violations on [llength [lsort -unique $drc_nets]] nets"
+
 # Rename each net that shares its name with an instance, since a Verilog reader refuses the pair
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
@@ -185,7 +202,7 @@ set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  set touched [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net] || $name in $drc_nets}]
   foreach iterm [$net getITerms] {
     if {[info exists changed([[$iterm getInst] getName])]} {
       set touched 1
@@ -232,9 +249,9 @@ set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenn
 
 # Stop on routing violations or open nets
 set violations [drt::detailed_route_num_drvs]
-puts "eco: detailed route left $violations violations, $antenna_nets nets over the antenna ratio"
-if {$violations > 0} {
-  utl::error FLW 941 "eco: detailed route left $violations violations, see $drc_report"
+puts "eco: detailed route left $violations violations ($drc_before before), $antenna_nets nets over the antenna ratio"
+if {$violations > $drc_before} {
+  utl::error FLW 941 "eco: detailed route left $violations violations against $drc_before before, see $drc_report"
 }
 if {![design_is_routed]} {
   utl::error FLW 942 "eco: nets are left unrouted"

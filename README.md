@@ -45,12 +45,12 @@ was chosen. The outline was resized from those areas to a core of 162 um by
 ## Status
 
 Done: the specification, reference model and cases, the full RTL at L = 6,
-the testbench with ten runs that all pass, the constraints for func, shift
-and capture, and the flow through synthesis, floorplan, scan swap, stitching
-and placement on the designed floorplan. Setup is met after placement at
-SS on both fast clocks with ideal clocks. Open: the clock trees, hold,
-routing, GDS and a whole sign-off run. Every
-open item is listed with its figure in `signoff/pending`.
+the testbench with twelve runs that all pass, line and branch coverage
+(99.8%) in CI, the constraints for func, shift and capture, and the flow
+through synthesis, floorplan, scan swap and stitching, placement, clock
+trees with hold repair, routing, a routed ECO stage and GDS. Open items are
+listed with their figures in `signoff/pending`; the main ones are the clock
+insertion delay (421 and 472 ps against 350) and the share of SLVT cells.
 
 ## Use
 
@@ -60,18 +60,20 @@ The tests that CI runs:
 
 It installs what it needs, starts the flow through global placement in the
 background, runs `signoff run signoff/wrangel_tlc.toml --only
-lock,design,bench,mutants` beside it, then the early sign-off on the placed
-database and the floorplan check. Synthesis alone of this size takes about
-12 minutes, so CI took 34 minutes on this machine (commit 1aa2894, with an
-empty HOME), against an aim of 20.
+lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
+placed database and the floorplan check. Synthesis alone of this size takes
+about 12 minutes, so CI took 34 minutes on this machine (commit 1aa2894, with
+an empty HOME), against an aim of 20.
 
 The flow, stage by stage, each saving its database under `build/`:
 
-    make synth floorplan global_place place
-    make place-timing picture check-floorplan ir-drop
+    make synth floorplan global_place place cts route eco final
+    make place-timing picture check-floorplan ir-drop clock-report
     make signoff
 
-Stages are redone when the content of their inputs changes.
+Stages are redone when the content of their inputs changes, and a change of
+THREADS redoes every stage, since results repeat exactly only at a fixed
+thread count (8 for every recorded run).
 
 ## Tools
 
