@@ -186,7 +186,8 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The new buffers can leave a few congested tiles, which detailed routing clears; the routing result is checked below
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Remove the wires of every net whose pins changed or moved
 set changed_cells 0
