@@ -34,6 +34,10 @@ CTS_INPUTS := flow/clock_tree.tcl flow/cts.tcl flow/cts_repair.tcl flow/cts_timi
 REPAIR_SETTINGS := HOLD_SLACK_MARGIN=5
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl
+
+# The ECO's repair moved 800 cells on the first routed design, and its detailed route then found a scan
+# pin without an access point (DRT-1231). Until that is cured the stage only renames, reclocks and reroutes.
+ECO_SETTINGS := ECO_REPAIR=0
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7
@@ -68,7 +72,7 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$< $(ROUTE_INPUTS),$(REPAIR_SETTINGS))
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	$(call stamp,$< $(ECO_INPUTS),$(REPAIR_SETTINGS))
+	$(call stamp,$< $(ECO_INPUTS),$(REPAIR_SETTINGS) $(ECO_SETTINGS))
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$< $(FINAL_INPUTS),$(FINAL_SETTINGS))
 
@@ -132,7 +136,7 @@ $(OUT)/route.odb: $(STAMPS)/route.sha $(OUT)/cts.odb
 # replaces those files (unlinked first, as route.odb is a hard link to 5_route.odb)
 eco: $(OUT)/eco.odb
 $(OUT)/eco.odb: $(STAMPS)/eco.sha $(OUT)/route.odb
-	$(ORFS) $(REPAIR_SETTINGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) $(REPAIR_SETTINGS) $(ECO_SETTINGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	grep "^eco:" $(OUT)/logs/5_4_eco.log
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

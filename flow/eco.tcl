@@ -162,7 +162,9 @@ foreach bterm [$block getBTerms] {
   puts "eco: output buffer for [$bterm getName]"
 }
 
-# Repair on the extracted parasitics
+# Repair on the extracted parasitics, unless ECO_REPAIR is 0
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$repair} {
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -183,6 +185,9 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+} else {
+  puts "eco: repair and legalisation skipped"
 }
 check_placement -verbose
 global_connect
