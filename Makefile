@@ -35,9 +35,10 @@ REPAIR_SETTINGS := HOLD_SLACK_MARGIN=5
 ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl
 
-# The ECO's repair moved 800 cells on the first routed design, and its detailed route then found a scan
-# pin without an access point (DRT-1231). Until that is cured the stage only renames, reclocks and reroutes.
-ECO_SETTINGS := ECO_REPAIR=0
+# On the first routed design the ECO's detailed route stopped on a scan pin without an access point
+# (DRT-1231), with and without repair, on a net it had not touched. Until that is cured the stage
+# only renames nets, and neither repairs nor moves the SRAM clocks, so nothing is routed again.
+ECO_SETTINGS := ECO_REPAIR=0 ECO_RECLOCK=0
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7

@@ -107,8 +107,9 @@ global_route -start_incremental
 proc single_load {net} {
   return [expr {[llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isInputSignal }] 0]] == 1}]
 }
+set reclock [expr {![info exists ::env(ECO_RECLOCK)] || $::env(ECO_RECLOCK)}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {!$reclock || ![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
 
@@ -224,7 +225,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route again"
 
-# Route with the settings of the detailed-route stage
+# Route with the settings of the detailed-route stage, when any net needs it
+if {$rerouted} {
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -253,11 +255,16 @@ if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_R
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 
+} else {
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+  puts "eco: no net to route again"
+}
+
 # Stop on routing violations or open nets
-set violations [drt::detailed_route_num_drvs]
+set violations [expr {$rerouted ? [drt::detailed_route_num_drvs] : $drc_before}]
 puts "eco: detailed route left $violations violations ($drc_before before), $antenna_nets nets over the antenna ratio"
 if {$violations > $drc_before} {
-  utl::error FLW 941 "eco: detailed route left $violations violations against $drc_before before, see $drc_report"
+  utl::error FLW 941 "eco: detailed route left $violations violations against $drc_before before, see $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
 }
 if {![design_is_routed]} {
   utl::error FLW 942 "eco: nets are left unrouted"

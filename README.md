@@ -15,27 +15,31 @@ ASAP7, with seven SRAMs. It is not signed off.
 
 ## Targets and results
 
-Figures from the runs named; each run has its record under `runs/`. The
-block is placed, not routed, so the timing figures are placed estimates with
-ideal clocks, and every figure that rests on the SRAMs' typical-only views
-is an estimate.
+Figures from the runs named; each run has its record under `runs/`. Every
+figure that rests on the SRAMs' typical-only views is an estimate.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate | 4.0 clk_smp cycles a sample | 4.0 | bench workload, 1d051e7 |
-| Receive in to out | at most 40 clk_smp cycles | 35 (workload), 38 (gaps) | bench, 1d051e7 |
-| New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | bench workload, 1d051e7 |
-| FIFO overflows in the workload | 0 | 0 | bench workload, 1d051e7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | mutants2, 6713cf8 |
-| Cells | about 52,000, ceiling 104,000 | 121,800 at L = 6 | place3, 1d051e7 |
+| Sustained rate | 4.0 clk_smp cycles a sample | 4.0 | bench workload, c96c2bd |
+| Receive in to out | at most 40 clk_smp cycles | 35 (workload), 38 (gaps) | bench, c96c2bd |
+| New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | bench workload, c96c2bd |
+| FIFO overflows in the workload | 0 | 0 | bench workload, c96c2bd |
+| Line and branch coverage | 90% | 99.8%, 99.8% | coverage, c96c2bd |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | mutants, c96c2bd |
+| Cells | about 52,000, ceiling 104,000 | 121,800 synthesised, 133,700 routed | place3, route1 |
 | Setup at SS, placed, clk_est | WNS 0 (stage limit -44 ps) | +52.0 ps | place3, 1d051e7 |
 | Setup at SS, placed, clk_smp | WNS 0 (stage limit -51 ps) | +33.9 ps | place3, 1d051e7 |
-| Utilisation | 56% | 52.1% placed | place3, 1d051e7 |
+| Setup and hold after the tree | 0 | +9.9 ps, +4.1 ps (placement parasitics) | cts1, abd0ae1 |
+| Setup and hold, routed and extracted | 0 | -26.6 ps (SS), -49.3 ps (SS) before repair | route1, c29906a |
+| Clock insertion, port to registers, SS | 350 ps | 421 ps clk_est, 472 ps clk_smp | cts1, abd0ae1 |
+| Register skew, SS, derated | 80 ps | 67 ps clk_est, 73 ps clk_smp | cts1, abd0ae1 |
+| Utilisation | 56% | 56.0% after the tree | cts1, abd0ae1 |
 | Region density | at most 65% | 56.4% (MAC lanes) | place3, 1d051e7 |
+| Global route overflow | 0 | 0 (17.2% of capacity used) | route1, abd0ae1 |
+| Routing violations | 0 | 3 (M4 spacing beside SRAMs) | route1, abd0ae1 |
 | Static IR drop | 3% per rail | 0.61% VDD, 0.64% VSS, placed, default activity | place3, 1d051e7 |
 | Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes | place3, place2 |
-| Skew, insertion delay | 80 ps, 350 ps | first tree trial 169 ps, 480 ps (clk_est) | not in the flow yet |
-| SLVT share | at most 25% | 22.3% in the tree trial | not in the flow yet |
+| SLVT share | at most 25% | 27.9% after the tree | cts1, abd0ae1 |
 
 The cell count is 2.3 times the specification's estimate at every lane count from 6
 to 10; `runs/synth1_lane_count.rst` gives the count per unit and why L = 6
