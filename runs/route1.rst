@@ -50,3 +50,73 @@ the tree stage had hung them below a clock gate (the equivalence check on
 the database after the tree showed it). The first attempt stopped at the
 incremental global route with GRT-0116 after 62 new buffers; the stage now
 lets that route keep congested tiles and checks the detailed route instead.
+
+With neither repair nor the SRAM clock moves, the stage wrote the routed
+database with the nets renamed, and the figures after it equal those
+before. ``make final`` then filled the design, wrote the final views and
+streamed a GDS of 186 MB (the three SRAM kinds have no layout of their own
+and are left empty). The flow's final report reads 1.97% of IR drop on VDD
+and 1.69% on VSS with its own feed points.
+
+Clock trees on the routed database
+----------------------------------
+
+``make clock-report`` on the final database with its extracted parasitics
+(func mode, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - clk_est SS
+     - clk_est FF
+     - clk_smp SS
+     - clk_smp FF
+     - Target
+   * - Insertion, port to every register
+     - 409.1
+     - 264.9
+     - 442.0
+     - 289.6
+     - 350
+   * - Port to OCC output
+     - 135.8
+     - 84.2
+     - 112.9
+     - 70.1
+     - 100
+   * - Skew up to the clock gates
+     - 84.6
+     - 58.2
+     - 174.2
+     - 116.6
+     - 30.8
+   * - Skew up to the leaf buffers
+     - 61.0
+     - 47.1
+     - 99.7
+     - 69.5
+     - 55.4
+   * - Skew up to the registers
+     - 65.3
+     - 48.4
+     - 97.4
+     - 67.2
+     - 80
+
+The SLVT share is 27.8% (target 25%). The report's utilization line counted
+filler cells (99.0%); it now leaves them out, and the routed areas are in
+the freeze record.
+
+Open after this run
+-------------------
+
+- Setup at SS misses by 26.6 ps (TNS 106 ps) and hold by 49.3 ps at SS
+  and 37.9 ps at FF (TNS 832 ps), since the ECO stage's repair could not
+  be routed. A run of the repair on this database reached +4.1 ps of setup
+  and +5.0 ps of hold with 61 buffers before routing stopped.
+- The detailed route of the ECO stage stops with DRT-1231 on
+  ``u_est/u_lanes/g_pair[0].u_pair/g_lane[1].u_lane/ring[330]/SE``, a
+  pin that the routing stage had reached.
+- Three M4 spacing violations beside the SRAMs, 30 slew violations.
+- The two history SRAMs are clocked below a clock gate.

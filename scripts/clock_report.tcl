@@ -279,6 +279,7 @@ if {[catch {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} continue
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] ne "CORE"} continue
     incr cells
