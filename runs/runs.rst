@@ -54,3 +54,23 @@ Runs
      - 
      - 16,613
      - place3.rst
+   * - cts1
+     - abd0ae1
+     - clock trees, hold repair
+     - +9.9 (all clocks)
+     - 0
+     - +4.1 ps, 10,885 buffers
+     - not run
+     -
+     - 18,295
+     - cts1.rst
+   * - route1
+     - 8be6222
+     - routed, filled, GDS
+     - -26.6 (SS, all clocks)
+     - -0.11
+     - -49.3 ps SS, -37.9 ps FF
+     - 0
+     - 3
+     - 18,189
+     - route1.rst, freeze.rst

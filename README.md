@@ -11,7 +11,7 @@ eight sub-blocks, and solves for eight complex coefficients with an LDL
 solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs. It is not signed off.
 
-![Placed layout: sample path green, estimator blue, solver red, registers orange, FIFO purple, SRAMs grey](doc/layout_place.png)
+![Routed layout (route1): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
