@@ -48,13 +48,20 @@ was chosen. The outline was resized from those areas to a core of 162 um by
 
 ## Status
 
-Done: the specification, reference model and cases, the full RTL at L = 6,
-the testbench with twelve runs that all pass, line and branch coverage
-(99.8%) in CI, the constraints for func, shift and capture, and the flow
-through synthesis, floorplan, scan swap and stitching, placement, clock
-trees with hold repair, routing, a routed ECO stage and GDS. Open items are
-listed with their figures in `signoff/pending`; the main ones are the clock
-insertion delay (421 and 472 ps against 350) and the share of SLVT cells.
+Done: the specification, reference model and cases, the full RTL at L = 6
+(frozen, `runs/freeze.rst`), the testbench with twelve runs that all pass,
+line and branch coverage (99.8%) in CI, the constraints for func, shift and
+capture, and the flow from synthesis through scan, clock trees, routing and
+an ECO stage to a filled GDS (`route1`). The first whole sign-off run on it
+passes lock, design, bench, coverage, size, structure, crossings, placement,
+macros, grid, antenna, corners and LVS (metal traced to pins).
+
+Open, each with its figure in `signoff/pending`: the two history SRAMs are
+clocked below a clock gate in the routed design, so the final netlist fails
+the workload and the equivalence check, and power and IR have no activity;
+setup misses by 27 ps and hold by up to 51 ps, because the ECO stage's
+repair could not be routed (DRT-1231); clock insertion is 409 and 442 ps
+against 350; the SLVT share is 27.8% against 25%.
 
 ## Use
 
