@@ -167,6 +167,13 @@ random counter base, since the bench variable was set only by the cases that
 start with ``begin_case``. The base is now zero there, as no sub-block has
 closed since power-on.
 
+On the final netlist of ``route1`` ten of the twelve runs fail, from every
+start, at the first output that uses the transmit history after a set
+change (output 813 of the workload). The tree stage hung the two history
+SRAMs' clock buffers below the clock gate u_smp/u_hist/u_count_gate, so
+those SRAMs miss writes while the gate is closed. The equivalence check
+names the same two clock pins.
+
 Mutants
 -------
 

@@ -120,3 +120,33 @@ Open after this run
   pin that the routing stage had reached.
 - Three M4 spacing violations beside the SRAMs, 30 slew violations.
 - The two history SRAMs are clocked below a clock gate.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/wrangel_tlc.toml -j 6 --record`` on the final views
+of this run took 60 minutes. It passed lock, design, bench, coverage, size,
+mutants (26 of 30, 19 of 20), constrained, exceptions, sdc, clocks and
+goals. Structure, crossings, placement, macros, grid, antenna, LVS (metal
+traced to pins, since the kit has no LVS deck) and corners failed only on
+pending rows with no failure left under them; those rows are now removed.
+The run was not repeated with the new pending list. What stays open:
+
+.. code-block:: text
+
+   fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL output 813 is (-7645,7390) ...
+   fail macros: 2 of 592 macro inputs differ from the synthesised netlist: u_smp.u_hist.u_ram_b.u_macro/clk, u_smp.u_hist.u_ram_a.u_macro/clk
+   fail setup/func/SS: -0.026636 ns, u_est/u_window/step[3] to u_est/u_window/fresh[12]; 8 of 34330 endpoints miss
+   fail hold/func/FF: -0.016172 ns, ... to u_smp/u_hist/u_ram_a/u_macro/wd_in[35]; 141 of 34154 endpoints miss
+   fail hold/shift/SS: -0.050814 ns, scan_in[11] to u_solver/u_round/coefficient[0]/SI; 44 of 34321 endpoints miss
+   fail slew/func/FF: 30 pins over; worst u_smp/u_delay/_815_/B 0.348 ns (at most 0.32)
+   fail rules/Metal_Spacing/M4: 3
+   fail rule/M6.W.2: 430 ... fail rule/V7.M7.EN.1: 55 (85 of 425 windows drawn)
+   fail SS: 30 of 132820 loaded nets have no or partial parasitics: net12587, net12588, ...
+
+Power and IR could not be judged, since the workload that gives their
+activity fails on the final netlist. The project's bump-fed analysis of
+the routed grid (``make ir-drop``, 50 um pitch, default activity) reads
+2.60% on VDD and 3.01% on VSS. The OCC clocking check passes on the final
+database (14 groups, 16,982 clock pins), and the shift simulation flushes
+all 16 chains of the routed netlist.

@@ -26,20 +26,22 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | FIFO overflows in the workload | 0 | 0 | bench workload, c96c2bd |
 | Line and branch coverage | 90% | 99.8%, 99.8% | coverage, c96c2bd |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | mutants, c96c2bd |
-| Cells | about 52,000, ceiling 104,000 | 121,800 synthesised, 133,700 routed | place3, route1 |
+| Cells | about 52,000, ceiling 104,000 | 121,793 synthesised, 133,536 routed | route1, 8be6222 |
 | Setup at SS, placed, clk_est | WNS 0 (stage limit -44 ps) | +52.0 ps | place3, 1d051e7 |
 | Setup at SS, placed, clk_smp | WNS 0 (stage limit -51 ps) | +33.9 ps | place3, 1d051e7 |
 | Setup and hold after the tree | 0 | +9.9 ps, +4.1 ps (placement parasitics) | cts1, abd0ae1 |
-| Setup and hold, routed and extracted | 0 | -26.6 ps (SS), -49.3 ps (SS) before repair | route1, c29906a |
-| Clock insertion, port to registers, SS | 350 ps | 421 ps clk_est, 472 ps clk_smp | cts1, abd0ae1 |
-| Register skew, SS, derated | 80 ps | 67 ps clk_est, 73 ps clk_smp | cts1, abd0ae1 |
-| Utilisation | 56% | 56.0% after the tree | cts1, abd0ae1 |
+| Setup, routed, sign-off | WNS 0 | -26.6 ps at SS (8 endpoints) | route1 whole run, 8be6222 |
+| Hold, routed, sign-off | WNS 0 | -16.2 ps func FF, -50.8 ps shift SS | route1 whole run, 8be6222 |
+| Clock insertion, port to registers, SS | 350 ps | 409 ps clk_est, 442 ps clk_smp routed | route1, 8be6222 |
+| Register skew, SS, derated | 80 ps | 65 ps clk_est, 97 ps clk_smp routed | route1, 8be6222 |
+| Utilisation | 56% | 56.1% routed (cells, taps and SRAMs) | route1, 8be6222 |
 | Region density | at most 65% | 56.4% (MAC lanes) | place3, 1d051e7 |
-| Global route overflow | 0 | 0 (17.2% of capacity used) | route1, abd0ae1 |
-| Routing violations | 0 | 3 (M4 spacing beside SRAMs) | route1, abd0ae1 |
-| Static IR drop | 3% per rail | 0.61% VDD, 0.64% VSS, placed, default activity | place3, 1d051e7 |
-| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes | place3, place2 |
-| SLVT share | at most 25% | 27.9% after the tree | cts1, abd0ae1 |
+| Global route overflow | 0 | 0 (17.2% of capacity used) | route1, 8be6222 |
+| Routing violations | 0 | 3 (M4 spacing beside SRAMs) | route1, 8be6222 |
+| DRC deck | 0 | 430 M6.W.2 and 55 V7.M7.EN.1 in 85 windows | route1 whole run, 8be6222 |
+| Static IR drop | 3% per rail | 2.60% VDD, 3.01% VSS, routed, default activity, bumps at 50 um | route1, 8be6222 |
+| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route1, 8be6222 |
+| SLVT share | at most 25% | 27.8% routed | route1, 8be6222 |
 
 The cell count is 2.3 times the specification's estimate at every lane count from 6
 to 10; `runs/synth1_lane_count.rst` gives the count per unit and why L = 6
