@@ -36,10 +36,11 @@ ROUTE_INPUTS :=
 ECO_INPUTS := flow/eco.tcl
 
 # The ECO stage renames nets and port buffers that readers refuse, takes any SRAM clock from above a
-# clock gate, and swaps SLVT cells with ample slack to LVT down to a 24% share (target 25%), which needs
-# no routing. Its repair on extracted parasitics stays off: on the first routed design every incremental
-# detailed route of the repair stopped with DRT-1231 on scan pins that it had not touched.
-ECO_SETTINGS := ECO_REPAIR=0 ECO_RECLOCK=1 ECO_SLVT_SHARE=24
+# clock gate, repairs setup and hold on extracted parasitics, and swaps SLVT cells with ample slack to LVT
+# down to a 24% share (target 25%), which needs no routing. An incremental detailed route of the repair
+# stopped with DRT-1231 on scan pins that it had not touched in every trial on the first routed design, so
+# after one more round on the named nets the stage routes every signal net again along its guides.
+ECO_SETTINGS := ECO_REPAIR=1 ECO_RECLOCK=1 ECO_SLVT_SHARE=24 ECO_ROUTE_ROUNDS=1 ECO_REROUTE=fallback
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7

@@ -85,6 +85,32 @@ foreach occ {u_occ_est u_occ_smp u_pclk_mux} {
   $mux swapMaster [[ord::get_db] findMaster $mux_cell]
 }
 
+# Move each functional clock gate onto the centroid of its registers, upsized. A gate left at one end of a
+# long group drives a long root wire, and its subtree then sets the latest arrival of the whole domain.
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [inst_center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set count [llength $xs]
+  $inst swapMaster $gate_master
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / $count - [$gate_master getWidth] / 2}] \
+    [expr {[tcl::mathop::+ {*}$ys] / $count - [$gate_master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "cts: $moved clock gates moved to their registers' centroid as $gate_cell"
+
 # Repeat a long port net halfway to its OCC
 foreach {clock settings} $fast_domains {
   set occ [dict get $settings occ]

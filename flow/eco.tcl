@@ -253,18 +253,40 @@ puts "eco: $changed_cells cells new, resized or moved, $rerouted nets to route a
 
 # Detailed route. An incremental route can stop with DRT-1231 on a pin without an access point, on a
 # net that was not touched. The wires of the nets named in the message are then removed too, and the
-# route runs again, at most twice. On the first routed design this cured each pin named, but the next
-# round stopped on other scan pins of the MAC lanes, so the stage routes again only where it must.
+# route runs again, at most ECO_ROUTE_ROUNDS times (2 by default). On the first routed design this cured
+# each pin named, but the next round stopped on other scan pins of the MAC lanes. With ECO_REROUTE set to
+# fallback, the wires of every signal net are then removed and the whole design is routed again along
+# its guides, once.
 proc route_again {route_args} {
   set block [ord::get_db_block]
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 2}]
+  set fallback [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "fallback"}]
+  set all_removed 0
   for {set round 1} {1} {incr round} {
     utl::redirectStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set output [utl::redirectStringEnd]
     puts -nonewline $output
     if {!$failed} return
-    if {$message ne "DRT-1231" || $round > 2} {
+    if {$message ne "DRT-1231"} {
       utl::error FLW 945 "eco: detailed route stopped with $message"
+    }
+    if {$round > $rounds} {
+      if {!$fallback || $all_removed} {
+        utl::error FLW 947 "eco: detailed route stopped with $message after $round rounds"
+      }
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr count
+        }
+      }
+      puts "eco: round $round: wires of all $count routed signal nets removed after DRT-1231"
+      set all_removed 1
+      continue
     }
     set nets {}
     foreach line [split $output "\n"] {

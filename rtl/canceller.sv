@@ -55,7 +55,7 @@ module canceller
   logic signed [16:0] rotated_q;
 
   logic jammer_select;
-  logic [3:0] product_select;
+  logic [3:1] product_select;
   logic signed [16:0] operand_a0;
   logic signed [16:0] operand_a1;
   logic signed [15:0] operand_b0;
@@ -250,13 +250,13 @@ module canceller
   // Share two multipliers between B*G and the oscillator product G
   // The select is decoded into its own registers from the next phase, so
   // that the operand multiplexers see one level of logic and a small load.
+  // The first select equals slot_phase[1], so that register serves it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       jammer_select <= 1'b0;
-      product_select <= 4'b1000;
+      product_select <= 3'b100;
     end else begin
       jammer_select <= phase_next[1] || phase_next[2];
-      product_select[0] <= phase_next[1];
       product_select[1] <= !phase_next[1] && phase_next[2];
       product_select[2] <= !phase_next[1] && !phase_next[2] && phase_next[3];
       product_select[3] <= !(phase_next[1] || phase_next[2] || phase_next[3]);
@@ -266,11 +266,11 @@ module canceller
   always_comb begin
     operand_a0 = jammer_select ? 17'(signed'(jammer[15:0])) : rotated_i;
     operand_a1 = jammer_select ? 17'(signed'(jammer[31:16])) : rotated_q;
-    operand_b0 = ({16{product_select[0]}} & modulation[15:0])
+    operand_b0 = ({16{slot_phase[1]}} & modulation[15:0])
                | ({16{product_select[1]}} & modulation[31:16])
                | ({16{product_select[2]}} & {1'b0, lo_cos})
                | ({16{product_select[3]}} & {1'b0, lo_sin});
-    operand_b1 = ({16{product_select[0]}} & modulation[31:16])
+    operand_b1 = ({16{slot_phase[1]}} & modulation[31:16])
                | ({16{product_select[1]}} & modulation[15:0])
                | ({16{product_select[2]}} & {1'b0, lo_sin})
                | ({16{product_select[3]}} & {1'b0, lo_cos});

@@ -35,7 +35,7 @@ module est_fifo (
   logic wr_wait;
   logic wr_hold;
   logic [6:0] wr_bin;
-  logic [6:0] wr_gray;
+  logic [5:0] wr_gray;
   logic [6:0] rd_gray_sync;
   logic [6:0] rd_bin_at_wr;
   logic write;
@@ -47,7 +47,7 @@ module est_fifo (
   logic rd_hold;
   logic [6:0] rd_bin;
   logic [6:0] taken_bin;
-  logic [6:0] rd_gray;
+  logic [5:0] rd_gray;
   logic [6:0] wr_gray_sync;
   logic [6:0] wr_bin_at_rd;
   logic issue;
@@ -92,7 +92,7 @@ module est_fifo (
   sync_2ff #(.WIDTH(7)) u_rd_pointer_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
-    .d     (rd_gray),
+    .d     ({taken_bin[6], rd_gray}),
     .q     (rd_gray_sync)
   );
 
@@ -114,7 +114,7 @@ module est_fifo (
       wr_gray <= '0;
     end else if (write) begin
       wr_bin <= wr_bin + 7'd1;
-      wr_gray <= to_gray(wr_bin + 7'd1);
+      wr_gray <= 6'(to_gray(wr_bin + 7'd1));
     end
   end
 
@@ -165,7 +165,7 @@ module est_fifo (
   sync_2ff #(.WIDTH(7)) u_wr_pointer_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
-    .d     (wr_gray),
+    .d     ({wr_bin[6], wr_gray}),
     .q     (wr_gray_sync)
   );
 
@@ -200,7 +200,7 @@ module est_fifo (
       rd_gray <= '0;
     end else if (rd_pop && rd_valid) begin
       taken_bin <= taken_bin + 7'd1;
-      rd_gray <= to_gray(taken_bin + 7'd1);
+      rd_gray <= 6'(to_gray(taken_bin + 7'd1));
     end
   end
 

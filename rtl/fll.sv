@@ -15,7 +15,7 @@ module fll (
 );
 
   logic signed [32:0] integral_step;
-  logic signed [32:0] proportional_step;
+  logic signed [31:0] proportional_step;
   logic integral_round;
   logic proportional_round;
   logic update;
@@ -56,7 +56,7 @@ module fll (
   always_ff @(posedge clk) begin
     if (slot_phase[1]) begin
       integral_step <= $signed(discriminator) >>> ki_shift;
-      proportional_step <= $signed(discriminator) >>> kp_shift;
+      proportional_step <= 32'($signed(discriminator) >>> kp_shift);
       integral_round <= (ki_shift != 5'd0) && discriminator[ki_shift - 5'd1];
       proportional_round <= (kp_shift != 5'd0) && discriminator[kp_shift - 5'd1];
     end
@@ -104,7 +104,7 @@ module fll (
     if (!rst_n) begin
       correction <= '0;
     end else begin
-      correction <= saturate(34'(accumulator_held) + 34'(proportional_step) + 34'(proportional_round));
+      correction <= saturate(34'(accumulator_held) + 34'($signed({integral_step[32], proportional_step})) + 34'(proportional_round));
     end
   end
 

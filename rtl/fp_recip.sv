@@ -12,7 +12,7 @@ module fp_recip (
 
   // restoring division of 2**47 by the significand, one quotient bit a cycle
   logic [24:0] remainder;
-  logic [23:0] significand;
+  logic [22:0] fraction;
   logic [24:0] quotient;
   logic [7:0]  exponent;
   logic [4:0]  count;
@@ -22,7 +22,7 @@ module fp_recip (
   logic [25:0] trial;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign trial = {1'b0, remainder} - {2'b00, significand};
+  assign trial = {1'b0, remainder} - {2'b01, fraction};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,7 +40,7 @@ module fp_recip (
   always_ff @(posedge clk) begin
     if (start) begin
       remainder   <= 25'h0800000;
-      significand <= {1'b1, divisor[22:0]};
+      fraction    <= divisor[22:0];
       exponent    <= divisor[30:23];
       quotient    <= '0;
       count       <= 5'd24;

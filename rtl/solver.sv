@@ -34,17 +34,9 @@ module solver
 
   // first word of each row of the lower triangle
   function automatic logic [6:0] triangle(input logic [3:0] row);
-    case (row)
-      4'd0:    return 7'd0;
-      4'd1:    return 7'd1;
-      4'd2:    return 7'd3;
-      4'd3:    return 7'd6;
-      4'd4:    return 7'd10;
-      4'd5:    return 7'd15;
-      4'd6:    return 7'd21;
-      4'd7:    return 7'd28;
-      default: return 7'd36;
-    endcase
+    logic [6:0] index;
+    index = (row > 4'd8) ? 7'd8 : {3'd0, row};
+    return 7'((index * (index + 7'd1)) >> 1);
   endfunction
 
   // The table is returned as one flat vector, because Icarus cannot evaluate a parameter of an
@@ -289,7 +281,11 @@ module solver
   logic [31:0]   result;
   logic [13:0]   result_tag_bits;
 
-  assign issue = (slot == 2'd0) ? issue_x : issue_y;
+  // Every Y issue chains, so its chain bit is not stored but taken from the Y valid bit.
+  always_comb begin
+    issue = (slot == 2'd0) ? issue_x : issue_y;
+    issue.tag.chain = (slot != 2'd0) && issue_y.valid;
+  end
   assign issue_valid = issue.valid && (slot == 2'd0 || slot == 2'd1);
 
   always_comb begin
@@ -627,6 +623,7 @@ module solver
       default: begin
       end
     endcase
+    next_y.tag.chain = 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -44,6 +44,7 @@ module window_unit
   logic signed [SUM_WIDTH-1:0] oldest;
   logic signed [WINDOW_WIDTH-1:0] window;
   logic signed [SUM_WIDTH-1:0] fresh;
+  logic [SUM_WIDTH-2:0] fresh_low;
   logic signed [WINDOW_WIDTH-1:0] result;
   logic signed [WINDOW_WIDTH-1:0] oldest_term;
   logic signed [WINDOW_WIDTH-1:0] window_term;
@@ -145,12 +146,13 @@ module window_unit
   always_ff @(posedge clk) begin
     oldest <= slot[2] ? ring_b_rdata[SUM_WIDTH-1:0] : ring_a_rdata[SUM_WIDTH-1:0];
     window <= sums_rdata[WINDOW_WIDTH-1:0];
-    fresh <= hold_value;
+    fresh_low <= hold_value[SUM_WIDTH-2:0];
   end
 
   // add the new sub-block and drop the oldest
   assign window_term = window_valid ? window : '0;
   assign oldest_term = ring_full ? WINDOW_WIDTH'(oldest) : '0;
+  assign fresh = {ring_wdata[SUM_WIDTH], fresh_low};
   assign fresh_term = WINDOW_WIDTH'(fresh);
 
   always_ff @(posedge clk) begin
