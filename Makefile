@@ -38,9 +38,10 @@ ECO_INPUTS := flow/eco.tcl
 # The ECO stage renames nets and port buffers that readers refuse, takes any SRAM clock from above a
 # clock gate, repairs setup and hold on extracted parasitics, and swaps SLVT cells with ample slack to LVT
 # down to a 24% share (target 25%), which needs no routing. An incremental detailed route of the repair
-# stopped with DRT-1231 on scan pins that it had not touched in every trial on the first routed design, so
-# after one more round on the named nets the stage routes every signal net again along its guides.
-ECO_SETTINGS := ECO_REPAIR=1 ECO_RECLOCK=1 ECO_SLVT_SHARE=24 ECO_ROUTE_ROUNDS=1 ECO_REROUTE=fallback
+# stopped with DRT-1231 on scan pins that it had not touched in every trial on the first routed design,
+# so every signal net is routed again along its guides. That moved hold by up to 5.4 ps on the second
+# routed design and left one endpoint at -0.4 ps after a repair to 5 ps, so the stage repairs to 10 ps.
+ECO_SETTINGS := ECO_REPAIR=1 ECO_RECLOCK=1 ECO_SLVT_SHARE=24 ECO_REROUTE=all HOLD_SLACK_MARGIN=10
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7

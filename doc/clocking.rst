@@ -224,7 +224,10 @@ That is split level by level, as in Table II of *Clock Distribution and Skew
 Tuning of a 300 MHz Microprocessor*: 20 ps over the trunk from the OCC to the
 clock gates, 16 ps from the gates to the leaf buffers and 16 ps from the leaf
 buffers to the flops. Clock gates serve register groups of at most about 128
-flops and are placed among their flops. Each SRAM clock pin gets its own
+flops. Before the tree is built, each functional clock gate is moved to the
+centroid of its registers and sized to ICGx5. A gate left at one end of a
+long group drives a long root wire, and its subtree then sets the latest
+arrival of the whole domain. Each SRAM clock pin gets its own
 buffer, because its 25 fF pin would unbalance a shared leaf. The buffer hangs
 on the free clock above any clock gate, since every SRAM runs ungated, and
 is padded to its partner registers' mean arrival. Registers on
