@@ -139,6 +139,13 @@ and are built with the clock trees.
        the clocking section, with the scan_clk pulse that lets the pclk
        domain capture
      - L5, R3
+   * - OCC simulation with routed delays
+     - The same stimulus and limits on a slice of the routed netlist (the
+       clock ports, their buffers and both OCCs and the pclk mux) with SDF
+       delays at SS and FF, after a check that the simulated port-to-OCC
+       delays match STA within 2 ps. Timing checks are not simulated, so
+       the OCC flops' setup and hold rest on STA.
+     - L5
    * - OCC clocking
      - Every flop and clock gate of each fast domain is clocked through its
        own OCC, and the OCC gates' test enables are tied low
