@@ -172,6 +172,12 @@ clock-report:
 	  openroad -no_init -exit scripts/clock_report.tcl > $(OUT)/clock_report_{}.log 2>&1; status=$$?; \
 	  grep "^clock_report:" $(OUT)/clock_report_{}.log; exit $$status'
 
+# OCC pulses on the routed netlist with SDF delays at SS and FF
+OCC_ROUTED_ODB ?= $(OUT)/final.odb
+.PHONY: occ-sim-routed
+occ-sim-routed:
+	BUILD=$(OUT) OCC_ODB=$(OCC_ROUTED_ODB) FLOW_HOME=$(FLOW_HOME) scripts/occ_sim_routed.sh
+
 # Static IR drop on the placed or a later grid
 IR_CHECK_ODB ?= $(OUT)/place.odb
 ir-drop:

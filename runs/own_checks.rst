@@ -31,6 +31,13 @@ committed.
        scan_clk cut
      - Three pulses in 50 of 100 captures and a 4.9% runt; no pulse in
        shift
+   * - ``scripts/occ_sim_routed.sh``
+     - The slow SDF with the CLK to GCLK rise of ``u_occ_est/u_gate`` 300 ps
+       longer; the same gate left out of the SDF; a netlist copy with that
+       gate's SE on scan_en
+     - A 151.4 ps high phase and the port delay 300 ps off the STA figure;
+       the gate named as a cell without delays; three or more pulses in 35
+       of 100 captures at SS and 40 at FF
    * - ``scripts/check_occ_clocking.tcl``
      - A netlist with an OCC gate's SE on scan_en; a database with one flop
        on the raw clk_est port and one on the other domain's clock
