@@ -114,3 +114,13 @@ Runs
      -
      -
      - rtlcheck1.rst
+   * - eco2
+     - 99edfdd
+     - ECO repair on route2, whole reroute, whole sign-off
+     - +21.9 (SS, all clocks)
+     - 0
+     - -9.8 ps FF capture, on port paths only but one
+     - 0
+     - 0
+     - 18,378
+     - eco2.rst

@@ -1,0 +1,126 @@
+Third full pass
+===============
+
+Run ``route3``: ``make final`` from synthesis to a filled GDS at 8 threads,
+on the RTL after the change of commit 93418d6 and the flow of commit
+7960dc2, then a whole sign-off run. Against ``route2`` it changes three
+things:
+
+- The RTL no longer holds the seven register pairs that synthesis merged
+  (``rtlcheck1``, ``freeze.rst``).
+- Before the tree, each of the 92 functional clock gates is moved to the
+  centroid of its registers and sized to ICGx5 (variant v2 of ``cts2``,
+  without its OCC gates).
+- The ECO stage repairs setup and hold on extracted parasitics to a hold
+  margin of 10 ps and then routes every signal net again along its guides
+  (``eco2``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Result
+   * - Synthesis
+     - 9.6
+     - ABC takes 491 s of it
+   * - Floorplan
+     - 4.7
+     - grid check 146 s
+   * - Global placement
+     - 11.6
+     -
+   * - Repair and detailed placement
+     - 7.6
+     - placed WNS +58.8 ps clk_est, +1.7 ps clk_smp (SS, func)
+   * - Clock trees and repair
+     - 39
+     - 10,308 repair cells (11,358 in ``route2``)
+   * - Global route and repair
+     - 26.6
+     - no overflow, 17.1% of capacity, 431 hold buffers
+   * - Detailed route
+     - 86.0
+     - no violation
+   * - ECO
+     - 85.9
+     - whole reroute 49 min, no violation
+   * - Finishing and GDS
+     - 10.3
+     -
+
+The detailed route ran beside the whole sign-off run of ``eco2`` (6 jobs)
+and took 14 minutes longer than in ``route2``.
+
+Clock trees
+-----------
+
+``make clock-report`` in func mode at SS with the late derate, after the tree
+(placement parasitics) and on the final database (extracted parasitics),
+against ``route2`` routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - route2 (routed)
+     - route3 (after the tree)
+     - route3 (routed)
+   * - Insertion clk_est / clk_smp (ps)
+     - 350
+     - 431.7 / 475.0
+     - 388.6 / 387.9
+     - 381.0 / 367.8
+   * - Port to OCC output (ps)
+     - 100
+     - 140.0 / 121.9
+     - 141.0 / 125.2
+     - 132.1 / 113.5
+   * - Skew up to the gates (ps)
+     - 30.8
+     - 108.5 / 177.2
+     - 65.4 / 98.2
+     - 62.1 / 88.0
+   * - Skew up to the registers (ps)
+     - 80
+     - 72.2 / 73.7
+     - 55.2 / 56.3
+     - 63.1 / 60.6
+
+In shift the insertion from scan_clk reads 402.7 and 386.3 ps. The SLVT
+share is 24.0% after the ECO's swap and utilization 56.6% (56.4% in
+``route2``).
+
+ECO
+---
+
+.. code-block:: text
+
+   eco: before slow  setup slack   -31.4 ps, TNS   -118.2 ps; hold slack    -4.8 ps, TNS     -4.8 ps
+   eco: before fast  setup slack   284.9 ps, TNS      0.0 ps; hold slack    -6.8 ps, TNS    -78.6 ps
+   eco: 4495 of 12351 candidates swapped to LVT, 0 restored; SLVT share 24.0%; setup slack 19.5 before, 30.0 after
+   eco: after  slow  setup slack     8.0 ps, TNS      0.0 ps; hold slack    12.2 ps, TNS      0.0 ps
+   eco: after  fast  setup slack   285.3 ps, TNS      0.0 ps; hold slack   -10.8 ps, TNS    -13.4 ps
+
+Against ``route2`` the routed design came to the ECO with far less hold to
+repair (-78.6 ps of TNS at FF against -507.9), in line with the lower
+clock-gate skew. One threshold-voltage swap repaired setup (the worst path
+ended at ``u_est/u_window/fresh_low[7]``), and hold was repaired to 10 ps at
+4,137 endpoints for 1.3% more cell area. After the whole reroute two
+endpoints miss hold at FF: ``scan_in[13]`` to the scan input of
+``u_solver/u_recip/fraction[2]`` by 10.8 ps, whose register is clocked
+47 ps after the scan_clk mean and whose last hold buffer now drives 6 ps of
+wire, and ``u_smp/u_env/envelope[22]`` by 0.3 ps. The 10 ps margin covered
+every other path.
+
+Own checks
+----------
+
+On the final database: the OCC simulation with routed delays passes at SS
+and FF (narrowest clk_est pulse 438.5 ps low at SS, 49.3% of the period),
+the shift simulation flushes a pattern through all 16 chains of the final
+netlist, and the clock report gives the figures above.

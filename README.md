@@ -11,7 +11,7 @@ eight sub-blocks, and solves for eight complex coefficients with an LDL
 solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs. It is not signed off.
 
-![Routed layout (route2): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
+![Routed layout (route3): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
@@ -32,17 +32,17 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | Setup and hold after the tree | 0 | +9.9 ps, +4.1 ps (placement parasitics) | cts1, abd0ae1 |
 | Setup, routed, sign-off | WNS 0 | met in every mode and corner | route2 whole run, 7cd008a |
 | Hold, routed, sign-off | WNS 0 | -13.1 ps func FF (254 scan-input endpoints), -14.5 ps shift FF | route2 whole run, 7cd008a |
-| Clock insertion, port to registers, SS | 350 ps | 432 ps clk_est, 475 ps clk_smp routed | route2, 7cd008a |
-| Register skew, SS, derated | 80 ps | 72 ps clk_est, 74 ps clk_smp routed | route2, 7cd008a |
-| Utilisation | 56% | 56.4% routed (cells, taps and SRAMs) | route2, 7cd008a |
+| Clock insertion, port to registers, SS | 350 ps | 381 ps clk_est, 368 ps clk_smp routed | route3, 7960dc2 |
+| Register skew, SS, derated | 80 ps | 63 ps clk_est, 61 ps clk_smp routed | route3, 7960dc2 |
+| Utilisation | 56% | 56.6% routed (cells, taps and SRAMs) | route3, 7960dc2 |
 | Region density | at most 65% | 56.4% (MAC lanes) | place3, 1d051e7 |
-| Global route overflow | 0 | 0 (17.3% of capacity used) | route2, 7cd008a |
-| Routing violations | 0 | 0 | route2, 7cd008a |
+| Global route overflow | 0 | 0 (17.1% of capacity used) | route3, 7960dc2 |
+| Routing violations | 0 | 0, after the ECO's whole reroute | route3, 7960dc2 |
 | DRC deck | 0 | 0 | route2 whole run, 7cd008a |
 | Power at the workload, TT | | 94.3 mW (35.9 mW in the SRAMs, 1.5 mW leakage) | route2 whole run, 7cd008a |
 | Static IR drop | 3% per rail | 2.17% at the workload (sign-off); 2.80% VDD, 3.09% VSS at the flow's default activity (own script), bumps at 50 um | route2, 7cd008a |
-| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route2, 7cd008a |
-| SLVT share | at most 25% | 24.0% routed, after the ECO stage's swap | route2, 7cd008a |
+| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route3, 7960dc2 |
+| SLVT share | at most 25% | 24.0% routed, after the ECO stage's swap | route3, 7960dc2 |
 
 The cell count is 2.3 times the specification's estimate at every lane count from 6
 to 10; `runs/synth1_lane_count.rst` gives the count per unit and why L = 6
