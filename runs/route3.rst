@@ -124,3 +124,38 @@ On the final database: the OCC simulation with routed delays passes at SS
 and FF (narrowest clk_est pulse 438.5 ps low at SS, 49.3% of the period),
 the shift simulation flushes a pattern through all 16 chains of the final
 netlist, and the clock report gives the figures above.
+
+Sign-off
+--------
+
+``signoff run signoff/wrangel_tlc.toml -j 12 --record`` took 49 minutes.
+Every check passes except two:
+
+.. code-block:: text
+
+   OPEN  slack        60 of 63 items passed, 1182 s
+           fail hold/func/FF: -0.002299 ns (at least 0), u_est/u_const/u_pair/g_lane[0].u_lane/ring[269]$_DFF_P_/QN to u_est/u_hold/g_group[30].group_hold[66]$_DFF_P_/SI; 2 of 34134 endpoints miss, by 0.002588 ns in all
+   PASS  rtl          7 of 7 items passed, 1402 s
+   PASS  drc          3 of 3 items passed, 1724 s
+   FAIL  routing      5 of 6 items passed, 2956 s
+           fail rules/Corner_Spacing/M4: 1 in .../routing/violations.txt: net11902 and u_est/u_window/_1270_ at 145.989 138.084 um
+
+The same two hold endpoints miss in shift and capture at FF. The
+``scan_in[13]`` path that the ECO's own timing showed at -10.8 ps meets hold
+in sign-off, whose shift constraints reference a different register. The
+``rtl`` check passes now that the merged registers are gone, and with it
+the SRAM inputs of ``u_solver/u_work``. Setup is met everywhere (+8.0 ps at
+SS), power at the workload is 94.8 mW and the static IR drop 2.17%.
+
+The routing marker is a corner spacing on M4 between two nets, which the
+detailed route of the ECO did not report (it ended with no violation); the
+routing check of ``eco2`` passed. It was not investigated further.
+
+Not done
+--------
+
+Both hold endpoints start at registers whose next slower flavour keeps their
+setup, so a swap of the launching registers, which needs no routing, would
+remove them. A trial of such a stage on this database slowed five registers
+(``ring[269]`` and ``ring[279]`` among them) and left setup at +8.0 ps in a
+fresh session; it was not run through the finishing stage and sign-off.

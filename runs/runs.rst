@@ -124,3 +124,13 @@ Runs
      - 0
      - 18,378
      - eco2.rst
+   * - route3
+     - 7960dc2
+     - routed, filled, GDS, whole sign-off
+     - +8.0 (SS, all clocks)
+     - 0
+     - -2.3 ps FF, 2 endpoints
+     - 0
+     - 0 (one M4 marker in sign-off's routing check)
+     - 18,397
+     - route3.rst

@@ -26,21 +26,21 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | FIFO overflows in the workload | 0 | 0 | bench workload, c96c2bd |
 | Line and branch coverage | 90% | 99.8%, 99.8% | coverage, c96c2bd |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | mutants, c96c2bd |
-| Cells | about 52,000, ceiling 104,000 | 121,793 synthesised, 134,623 routed | route2, 7cd008a |
+| Cells | about 52,000, ceiling 104,000 | 121,789 synthesised, 136,490 routed | route3, 7960dc2 |
 | Setup at SS, placed, clk_est | WNS 0 (stage limit -44 ps) | +52.0 ps | place3, 1d051e7 |
 | Setup at SS, placed, clk_smp | WNS 0 (stage limit -51 ps) | +33.9 ps | place3, 1d051e7 |
 | Setup and hold after the tree | 0 | +9.9 ps, +4.1 ps (placement parasitics) | cts1, abd0ae1 |
-| Setup, routed, sign-off | WNS 0 | met in every mode and corner | route2 whole run, 7cd008a |
-| Hold, routed, sign-off | WNS 0 | -13.1 ps func FF (254 scan-input endpoints), -14.5 ps shift FF | route2 whole run, 7cd008a |
+| Setup, routed, sign-off | WNS 0 | met in every mode and corner (+8.0 ps at SS) | route3 whole run, 7960dc2 |
+| Hold, routed, sign-off | WNS 0 | -2.3 ps at FF in every mode, 2 scan-input endpoints | route3 whole run, 7960dc2 |
 | Clock insertion, port to registers, SS | 350 ps | 381 ps clk_est, 368 ps clk_smp routed | route3, 7960dc2 |
 | Register skew, SS, derated | 80 ps | 63 ps clk_est, 61 ps clk_smp routed | route3, 7960dc2 |
 | Utilisation | 56% | 56.6% routed (cells, taps and SRAMs) | route3, 7960dc2 |
 | Region density | at most 65% | 56.4% (MAC lanes) | place3, 1d051e7 |
 | Global route overflow | 0 | 0 (17.1% of capacity used) | route3, 7960dc2 |
-| Routing violations | 0 | 0, after the ECO's whole reroute | route3, 7960dc2 |
-| DRC deck | 0 | 0 | route2 whole run, 7cd008a |
-| Power at the workload, TT | | 94.3 mW (35.9 mW in the SRAMs, 1.5 mW leakage) | route2 whole run, 7cd008a |
-| Static IR drop | 3% per rail | 2.17% at the workload (sign-off); 2.80% VDD, 3.09% VSS at the flow's default activity (own script), bumps at 50 um | route2, 7cd008a |
+| Routing violations | 0 | 0 from the router; sign-off finds one M4 corner spacing | route3 whole run, 7960dc2 |
+| DRC deck | 0 | 0 | route3 whole run, 7960dc2 |
+| Power at the workload, TT | | 94.8 mW | route3 whole run, 7960dc2 |
+| Static IR drop | 3% per rail | 2.17% at the workload (sign-off, route3 whole run, 7960dc2); 2.80% VDD, 3.09% VSS at the flow's default activity (own script, route2, 7cd008a), bumps at 50 um | route3, route2 |
 | Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route3, 7960dc2 |
 | SLVT share | at most 25% | 24.0% routed, after the ECO stage's swap | route3, 7960dc2 |
 
@@ -52,24 +52,23 @@ was chosen. The outline was resized from those areas to a core of 162 um by
 ## Status
 
 Done: the specification, reference model and cases, the full RTL at L = 6
-(frozen, `runs/freeze.rst`), the testbench with twelve runs that all pass,
-line and branch coverage (99.8%) in CI, the constraints for func, shift and
-capture, and the flow from synthesis through scan, clock trees, routing and
-an ECO stage to a filled GDS (`route2`, `runs/route2.rst`). In the whole
-sign-off run on it only the `rtl` check and hold slack have misses. DRC, LVS
-(metal traced to pins), equivalence, crossings, the testbench on the final
-netlist, routing, power, IR drop, electrical rules, parasitics and setup in every
-mode and corner pass. Eight of those checks were reported as failed only
-because their pending rows had nothing left under them; the rows are
-removed, and the run was not repeated with the new list.
+(frozen, `runs/freeze.rst`, with one later change that removes seven
+register pairs synthesis had merged), the testbench with twelve runs that
+all pass, line and branch coverage (99.8%) in CI, the constraints for func,
+shift and capture, and the flow from synthesis through scan, clock trees,
+routing and an ECO stage to a filled GDS (`route3`, `runs/route3.rst`). In
+the whole sign-off run on it, every check passes (rtl, DRC, LVS with metal
+traced to pins, equivalence, crossings, the testbench on the final netlist,
+power, IR drop, electrical rules, parasitics, setup in every mode and
+corner) except two. Hold misses by 2.3 ps at FF on two scan connections,
+and the routing check finds one M4 corner-spacing marker that the router
+did not report. The OCC pulse simulation passes with routed delays at SS
+and FF.
 
-Open, each with its figure in `signoff/pending`: hold misses by up to 14.5 ps
-at FF on short paths, because the ECO stage's hold repair cannot yet be
-routed incrementally (`runs/eco1.rst`); the `rtl` check finds 164 register
-bits and 8 SRAM inputs that differ from the RTL, all from seven registers
-that synthesis merged, removed or moved (`runs/rtlcheck1.rst`); clock insertion is 432 and 475 ps against 350
-(`runs/cts2.rst` has the clock-gate placement that saves 87 ps on clk_smp);
-utilization is 56.4% against 56%. The design is not signed off.
+Open, each with its figure in `signoff/pending`: the two hold endpoints and
+the routing marker; clock insertion is 381 and 368 ps against 350, with the
+port-to-OCC stretch at 132 and 114 ps against 100; utilization is 56.6%
+against 56%. The design is not signed off.
 
 ## Use
 
@@ -104,6 +103,7 @@ NumPy.
 Own checks outside the sign-off tool:
 
     scripts/occ_sim.sh                  OCC pulses and the capture sequence
+    make occ-sim-routed                 OCC pulses with routed delays at SS and FF
     scripts/fourstate_sim.sh            no unknown output after reset (Icarus)
     scripts/scan_shift_sim.py           a pattern through every scan chain
     CHECK_ODB=... openroad -exit scripts/check_occ_clocking.tcl
