@@ -114,3 +114,23 @@ Runs
      -
      -
      - rtlcheck1.rst
+   * - eco2
+     - 99edfdd
+     - ECO repair on route2, whole reroute, whole sign-off
+     - +21.9 (SS, all clocks)
+     - 0
+     - -9.8 ps FF capture, on port paths only but one
+     - 0
+     - 0
+     - 18,378
+     - eco2.rst
+   * - route3
+     - 7960dc2
+     - routed, filled, GDS, whole sign-off
+     - +8.0 (SS, all clocks)
+     - 0
+     - -2.3 ps FF, 2 endpoints
+     - 0
+     - 0 (one M4 marker in sign-off's routing check)
+     - 18,397
+     - route3.rst
