@@ -42,6 +42,10 @@ ECO_INPUTS := flow/eco.tcl
 # so every signal net is routed again along its guides. That moved hold by up to 5.4 ps on the second
 # routed design and left one endpoint at -0.4 ps after a repair to 5 ps, so the stage repairs to 10 ps.
 ECO_SETTINGS := ECO_REPAIR=1 ECO_RECLOCK=1 ECO_SLVT_SHARE=24 ECO_REROUTE=all HOLD_SLACK_MARGIN=10
+# Short paths that the ECO's reroute left under 5 ps of hold at FF get their launching register one
+# flavour slower (SLVT to LVT, LVT to RVT), which changes no pin shape and needs no routing.
+HOLD_VT_INPUTS := flow/hold_vt.tcl
+HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7
@@ -57,7 +61,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco final signoff ci-flow check-floorplan clock-report ir-drop clean FORCE picture place-timing
+.PHONY: all synth floorplan global_place place cts route eco hold_vt final signoff ci-flow check-floorplan clock-report ir-drop clean FORCE picture place-timing
 
 all: place
 
@@ -77,7 +81,9 @@ $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$< $(ROUTE_INPUTS),$(REPAIR_SETTINGS))
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$< $(ECO_INPUTS),$(REPAIR_SETTINGS) $(ECO_SETTINGS))
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/hold_vt.sha: $(STAMPS)/eco.sha FORCE
+	$(call stamp,$< $(HOLD_VT_INPUTS),$(HOLD_VT_SETTINGS))
+$(STAMPS)/final.sha: $(STAMPS)/hold_vt.sha FORCE
 	$(call stamp,$< $(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 # Synthesis
@@ -147,8 +153,18 @@ $(OUT)/eco.odb: $(STAMPS)/eco.sha $(OUT)/route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	ln -f $(RESULTS)/5_4_eco.odb $@
 
+# Hold by threshold voltage on the ECO's result, which the finishing stage then reads as 5_route.*
+hold_vt: $(OUT)/hold_vt.odb
+$(OUT)/hold_vt.odb: $(STAMPS)/hold_vt.sha $(OUT)/eco.odb
+	$(ORFS) $(HOLD_VT_SETTINGS) run RUN_SCRIPT=$(abspath flow/hold_vt.tcl) RUN_LOG_NAME_STEM=5_5_hold_vt
+	grep "^hold_vt:" $(OUT)/logs/5_5_hold_vt.log
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_5_hold_vt.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_5_hold_vt.sdc $(RESULTS)/5_route.sdc
+	ln -f $(RESULTS)/5_5_hold_vt.odb $@
+
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/eco.odb
+$(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/hold_vt.odb
 	$(ORFS) $(FINAL_SETTINGS) do-finish do-gds
 	ln -f $(RESULTS)/6_final.odb $@
 	ln -f $(RESULTS)/6_final.gds $(OUT)/final.gds

@@ -66,8 +66,10 @@ paths to slower flavours (SLVT to LVT, LVT to RVT), at most one per path and
 pass, where the cell kept 60 ps of setup slack. It swapped 60 cells in two
 passes and left the worst hold at -13.1 ps, on a scan connection from a
 register output to the next register's scan input. The worst setup slack
-then read -3,062 ps, which was not explained, so the swap was dropped from
-the stage.
+then read -3,062 ps, which was not explained then, so the swap was dropped
+from the stage. The third pass traced such figures to OpenSTA's incremental
+update after a master swap in the same session: a fresh session on the
+written database showed setup unchanged (``route3.rst``).
 
 Open
 ----

@@ -134,3 +134,13 @@ Runs
      - 0 (one M4 marker in sign-off's routing check)
      - 18,397
      - route3.rst
+   * - route3vt
+     - see route3.rst
+     - route3 with the hold_vt stage, finishing, whole sign-off
+     - +8.0 (SS, all clocks)
+     - 0
+     - -0.2 ps FF shift, 1 endpoint
+     - 0
+     - 0 (one M4 marker in sign-off's routing check)
+     - 18,397
+     - route3.rst

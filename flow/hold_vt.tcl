@@ -1,0 +1,82 @@
+# Wrangel-TLC hold repair by threshold voltage
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+set block [ord::get_db_block]
+
+# Next slower flavour, same footprint
+proc slower_master {name} {
+  if {[regexp {^(.*)_SL$} $name -> base]} { return ${base}_L }
+  if {[regexp {^(.*)_L$} $name -> base]} { return ${base}_R }
+  return ""
+}
+
+proc output_setup {inst} {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL" || $pin eq ""} { return -1e9 }
+    set value [get_property $pin slack_max]
+    if {$value eq "" || $value eq "INF"} continue
+    set slack [expr {min($slack, $value)}]
+  }
+  return $slack
+}
+
+# Slow the launching register of each path under the margin at the fast corner.
+# The ECO's whole reroute moves hold by up to 20 ps on a few paths after its repair, and sign-off's own
+# extraction reads a few ps apart from the flow's, so paths within the margin are taken too. A register
+# that would keep less than the setup floor goes back. The flavours share pin and obstruction shapes,
+# so the routing stands.
+set margin $::env(HOLD_VT_MARGIN)
+set setup_floor 30.0
+puts [format "hold_vt: before, hold slack %.1f ps fast, %.1f ps slow; setup slack %.1f ps" \
+  [worst_slack -min -corner fast] [worst_slack -min -corner slow] [worst_slack -max]]
+set total 0
+for {set round 1} {$round <= 3} {incr round} {
+  set launches {}
+  set endpoints 0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+    incr endpoints
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} continue
+    lappend launches [get_full_name [get_cells -of_objects $start]]
+  }
+  set swapped {}
+  foreach name [lsort -unique $launches] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    set slower [[ord::get_db] findMaster [slower_master $master]]
+    if {$slower eq "NULL"} continue
+    $inst swapMaster $slower
+    lappend swapped [list $inst $master]
+  }
+  set restored 0
+  foreach item $swapped {
+    lassign $item inst master
+    if {[output_setup $inst] < $setup_floor} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    } else {
+      puts "hold_vt: [$inst getName] $master to [[$inst getMaster] getName]"
+    }
+  }
+  set kept [expr {[llength $swapped] - $restored}]
+  incr total $kept
+  puts [format "hold_vt: round %d, %d endpoints under %.1f ps, %d registers slowed, %d restored" \
+    $round $endpoints $margin $kept $restored]
+  if {!$kept} break
+}
+# OpenSTA's incremental update after swapMaster has read thousands of ps of false setup loss here, so the
+# figures after the swap come from a fresh session (the finishing stage and sign-off)
+puts "hold_vt: $total registers slowed"
+
+
+write_db $::env(RESULTS_DIR)/5_5_hold_vt.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_5_hold_vt.sdc

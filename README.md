@@ -31,7 +31,7 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | Setup at SS, placed, clk_smp | WNS 0 (stage limit -51 ps) | +33.9 ps | place3, 1d051e7 |
 | Setup and hold after the tree | 0 | +9.9 ps, +4.1 ps (placement parasitics) | cts1, abd0ae1 |
 | Setup, routed, sign-off | WNS 0 | met in every mode and corner (+8.0 ps at SS) | route3 whole run, 7960dc2 |
-| Hold, routed, sign-off | WNS 0 | -2.3 ps at FF in every mode, 2 scan-input endpoints | route3 whole run, 7960dc2 |
+| Hold, routed, sign-off | WNS 0 | -0.2 ps at FF in shift, 1 endpoint from scan_in[13]; met in func and capture | route3vt whole run, with the hold_vt stage |
 | Clock insertion, port to registers, SS | 350 ps | 381 ps clk_est, 368 ps clk_smp routed | route3, 7960dc2 |
 | Register skew, SS, derated | 80 ps | 63 ps clk_est, 61 ps clk_smp routed | route3, 7960dc2 |
 | Utilisation | 56% | 56.6% routed (cells, taps and SRAMs) | route3, 7960dc2 |
@@ -60,13 +60,14 @@ routing and an ECO stage to a filled GDS (`route3`, `runs/route3.rst`). In
 the whole sign-off run on it, every check passes (rtl, DRC, LVS with metal
 traced to pins, equivalence, crossings, the testbench on the final netlist,
 power, IR drop, electrical rules, parasitics, setup in every mode and
-corner) except two. Hold misses by 2.3 ps at FF on two scan connections,
-and the routing check finds one M4 corner-spacing marker that the router
-did not report. The OCC pulse simulation passes with routed delays at SS
+corner) except two. After a stage that slows the launching registers of
+short paths by one threshold-voltage flavour (`route3vt`), hold misses by
+0.2 ps at FF in shift on one path from scan_in[13], and the routing check
+finds one M4 corner-spacing marker that the router did not report. The OCC pulse simulation passes with routed delays at SS
 and FF.
 
-Open, each with its figure in `signoff/pending`: the two hold endpoints and
-the routing marker; clock insertion is 381 and 368 ps against 350, with the
+Open, each with its figure in `signoff/pending`: the hold endpoint and the
+routing marker; clock insertion is 381 and 368 ps against 350, with the
 port-to-OCC stretch at 132 and 114 ps against 100; utilization is 56.6%
 against 56%. The design is not signed off.
 
@@ -85,7 +86,7 @@ machine (commit eaa0784, with an empty HOME), against an aim of 20.
 
 The flow, stage by stage, each saving its database under `build/`:
 
-    make synth floorplan global_place place cts route eco final
+    make synth floorplan global_place place cts route eco hold_vt final
     make place-timing picture check-floorplan ir-drop clock-report
     make signoff
 
