@@ -135,7 +135,7 @@ Runs
      - 18,397
      - route3.rst
    * - route3vt
-     - see route3.rst
+     - fd32536
      - route3 with the hold_vt stage, finishing, whole sign-off
      - +8.0 (SS, all clocks)
      - 0
