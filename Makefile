@@ -25,6 +25,9 @@ RTL_FILES = $(or $(VERILOG_FILES),$(wildcard rtl/*.sv))
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/abc_groups.py
 FLOORPLAN_INPUTS := flow/config.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/check_grid.tcl
+# CI leaves the supply check out of the floorplan stage and runs it beside global placement
+GRID_CHECK_IN_FLOORPLAN ?= 1
+FLOORPLAN_SETTINGS := $(if $(filter 0,$(GRID_CHECK_IN_FLOORPLAN)),POST_PDN_TCL=)
 GLOBAL_PLACE_INPUTS := flow/check_constraints.tcl flow/scan_stitch.tcl
 PLACE_INPUTS :=
 CTS_INPUTS := flow/clock_tree.tcl flow/cts.tcl flow/cts_repair.tcl flow/cts_timing.tcl
@@ -74,7 +77,7 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/sdc.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< $(SDC_FILES) flow/check_sdc.tcl)
 $(STAMPS)/floorplan.sha: $(STAMPS)/sdc.sha FORCE
-	$(call stamp,$< $(FLOORPLAN_INPUTS))
+	$(call stamp,$< $(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
 $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$< $(GLOBAL_PLACE_INPUTS))
 $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
@@ -116,7 +119,7 @@ $(OUT)/check_sdc.ok: $(OUT)/synth.odb
 # Floorplan: scan swap, macros, pins, taps and grid
 floorplan: $(OUT)/floorplan.odb
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan.sha $(OUT)/synth.odb $(OUT)/check_sdc.ok
-	$(ORFS) do-floorplan
+	$(ORFS) $(FLOORPLAN_SETTINGS) do-floorplan
 	ln -f $(RESULTS)/2_floorplan.odb $@
 
 # Global placement, timing-driven
@@ -186,8 +189,13 @@ $(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/hold_vt.odb
 signoff: final
 	signoff run signoff/$(DESIGN).toml
 
-# CI: the flow through global placement and its checks
-ci-flow: global_place
+# CI: the flow through global placement, with the supply check on the floorplan beside global placement
+ci-flow:
+	$(MAKE) --no-print-directory GRID_CHECK_IN_FLOORPLAN=0 floorplan
+	GRID_CHECK_ODB=$(OUT)/floorplan.odb openroad -no_init -exit scripts/check_grid_odb.tcl > $(OUT)/grid_check.log 2>&1 & grid=$$!; \
+	  $(MAKE) --no-print-directory GRID_CHECK_IN_FLOORPLAN=0 global_place; place=$$?; \
+	  wait $$grid; grid=$$?; grep "check_grid\|ERROR" $(OUT)/grid_check.log; \
+	  echo "ci-flow: global placement exit $$place, supply check exit $$grid"; test $$place -eq 0 -a $$grid -eq 0
 
 # Floorplan and scan targets on a placed database
 CHECK_ODB ?= $(OUT)/global_place.odb
