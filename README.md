@@ -81,10 +81,16 @@ The tests that CI runs:
 It installs what it needs, starts the flow through global placement in the
 background, runs `signoff run signoff/wrangel_tlc.toml --only
 lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
-placed database and the floorplan check. On this machine CI took 24 minutes
-(commit 764b818, a clean clone with an empty HOME), against an aim of 20.
-The flow took 19.4 minutes of it (synthesis 3.7, floorplan 4.5 with 2.4 for
-the supply check, global placement 9.7) and the early sign-off 4.3.
+placed database and the floorplan check. The supply check on the floorplan
+runs beside global placement (`scripts/check_grid_odb.tcl`), and the bench at
+a lower priority than the flow. CI is aimed at 20 minutes and is not there
+yet. At commit a0f0510 (a clean clone with an empty HOME) it took 24.4
+minutes, while a layout run used up to 12 cores beside it: synthesis 3.7,
+floorplan 2.8, global placement 13.0, early sign-off 4.7. Global placement
+took 9.7 minutes in the quieter run before (commit 764b818, 24 minutes in
+all, with the supply check still ahead of placement) and is most of what
+remains, since the timing-driven and routability-driven passes use about
+two cores.
 Synthesis runs ABC on groups of modules in THREADS processes
 (`flow/synth.tcl`, `flow/abc_groups.py`), which gives the same netlist byte
 for byte as one process and cut ABC from about 9 minutes to 1.5.
