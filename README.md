@@ -83,14 +83,15 @@ background, runs `signoff run signoff/wrangel_tlc.toml --only
 lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
 placed database and the floorplan check. The supply check on the floorplan
 runs beside global placement (`scripts/check_grid_odb.tcl`), and the bench at
-a lower priority than the flow. CI is aimed at 20 minutes and is not there
-yet. At commit a0f0510 (a clean clone with an empty HOME) it took 24.4
-minutes, while a layout run used up to 12 cores beside it: synthesis 3.7,
-floorplan 2.8, global placement 13.0, early sign-off 4.7. Global placement
-took 9.7 minutes in the quieter run before (commit 764b818, 24 minutes in
-all, with the supply check still ahead of placement) and is most of what
-remains, since the timing-driven and routability-driven passes use about
-two cores.
+a lower priority than the flow. CI is aimed at 20 minutes. At commit
+1fa8560, in a clean clone with an empty HOME, it took 14.7 minutes, with
+the clock-tree repair of `route4` (mostly one core) running beside it: the
+flow through global placement 11.5 (synthesis 2.5, floorplan 1.8, global
+placement 6.9), with the bench, mutants and coverage beside it, then the
+early sign-off and the floorplan check 3.2. The same CI at commit a0f0510
+took 24.4 minutes on an earlier machine of this kind beside a whole layout
+run (global placement 13.0 minutes), so the figure depends on the load
+beside it.
 Synthesis runs ABC on groups of modules in THREADS processes
 (`flow/synth.tcl`, `flow/abc_groups.py`), which gives the same netlist byte
 for byte as one process and cut ABC from about 9 minutes to 1.5.
