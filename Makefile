@@ -42,10 +42,10 @@ ECO_INPUTS := flow/eco.tcl
 # so every signal net is routed again along its guides. That moved hold by up to 5.4 ps on the second
 # routed design and left one endpoint at -0.4 ps after a repair to 5 ps, so the stage repairs to 10 ps.
 ECO_SETTINGS := ECO_REPAIR=1 ECO_RECLOCK=1 ECO_SLVT_SHARE=24 ECO_REROUTE=all HOLD_SLACK_MARGIN=10
-# Nets routed again after the ECO: sign-off's routing check on route3 found one M4 corner-spacing marker
-# between these two nets at (145.989, 138.084) um, which the router's own last check had not reported.
+# Nets routed again after the ECO, named from a marker of sign-off's routing check that the router's own
+# last check did not report. route3 needed two (an M4 corner spacing); none is named for this layout yet.
 ROUTE_FIX_INPUTS := flow/route_fix.tcl
-ROUTE_FIX_SETTINGS := ROUTE_FIX_NETS='net11902 u_est/u_window/_1270_'
+ROUTE_FIX_SETTINGS := ROUTE_FIX_NETS=''
 # Short paths left under 5 ps of hold at FF get their launching register, or the input buffer of a port,
 # one flavour slower (SLVT to LVT, LVT to RVT), which changes no pin shape and needs no routing.
 HOLD_VT_INPUTS := flow/hold_vt.tcl

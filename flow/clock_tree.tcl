@@ -7,7 +7,7 @@ set tap_sinks 240
 set taps_per_branch 8
 set pad_step_ps 12.0
 set sram_cell BUFx8_ASAP7_75t_SL
-set repeater_distance_um 60.0
+set repeater_distance_um 150.0
 set scan_delay_cell BUFx4_ASAP7_75t_L
 set scan_step_ps 15.0
 set scan_buffer_ps 30.0

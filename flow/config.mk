@@ -33,9 +33,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# Floorplan: core 162 x 243 um, die 166 x 249 um
-export DIE_AREA = 0 0 166 249
-export CORE_AREA = 1.998 2.97 163.998 245.97
+# Floorplan: core 163.62 x 245.43 um (3,030 sites by 909 rows), die 167.62 x 251.43 um. Routed cells and
+# SRAMs of route3 (22,290 um2) fill 55.5% of it.
+export DIE_AREA = 0 0 167.62 251.43
+export CORE_AREA = 1.998 2.97 165.618 248.4
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -50,7 +51,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/check_grid.tcl
 
-# Routing layers
+# Routing layers. Clock nets that drive no register (port nets, the tree above the leaves) go on M6 and
+# M7, whose resistance is 12 ohm/um against 19 on M5 and 46 on M2.
+export MIN_CLK_ROUTING_LAYER = M6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

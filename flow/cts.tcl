@@ -9,6 +9,17 @@ set start_seconds [clock seconds]
 # Estimate clock wires at M5, whose resistance is 19 ohm/um against the platform's 51
 set_wire_rc -clock -layer M5
 
+# Double-width, double-spacing rule for the port nets and the trunk on M6 and M7
+set tech [ord::get_db_tech]
+set widths {}
+set spacings {}
+foreach layer {M6 M7} {
+  set tech_layer [$tech findLayer $layer]
+  lappend widths $layer [um [expr {2 * [$tech_layer getWidth]}]]
+  lappend spacings $layer [um [expr {2 * [$tech_layer getSpacing]}]]
+}
+create_ndr -name clock_trunk -width $widths -spacing $spacings
+
 # Buffer each clock port just inside the core
 set core [$block getCoreArea]
 foreach port {clk_est clk_smp pclk scan_clk} {
@@ -127,6 +138,22 @@ foreach {clock settings} $fast_domains {
   puts [format "cts: %s port buffer %.1f um from its OCC" $clock $distance]
 }
 
+# Put each fast port net on the double-width rule, from the port buffer to the OCC gate
+foreach {clock settings} $fast_domains {
+  set net [output_net [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]]
+  while {$net ne "NULL"} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts "cts: [$net getName] on the clock_trunk rule"
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_repeater_* [[$iterm getInst] getName]]} {
+        set next [output_net [$iterm getInst]]
+      }
+    }
+    set net $next
+  }
+}
+
 # Give each mux its own scan_clk buffer, so that the three scan_clk paths differ only by their wires
 foreach occ {u_occ_est u_occ_smp u_pclk_mux} {
   set pin [$block findITerm $occ/u_mux/B1]
@@ -175,16 +202,6 @@ if {$style eq "stock"} {
     -apply_ndr none -repair_clock_nets
 } elseif {$style eq "trunk"} {
 
-# Double-width, double-spacing rule for the trunk on M6 and M7
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach layer {M6 M7} {
-  set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [um [expr {2 * [$tech_layer getWidth]}]]
-  lappend spacings $layer [um [expr {2 * [$tech_layer getSpacing]}]]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
 
 # Split points into about count clusters: seeds on a grid over them, then Lloyd's iterations
 proc cluster_points {points count} {
