@@ -85,13 +85,13 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set kept [expr {[llength $swapped] - $restored}]
   incr total $kept
-  puts [format "hold_vt: round %d, %d endpoints under %.1f ps, %d registers slowed, %d restored" \
+  puts [format "hold_vt: round %d, %d endpoints under %.1f ps, %d registers and port buffers slowed, %d restored" \
     $round $endpoints $margin $kept $restored]
   if {!$kept} break
 }
 # OpenSTA's incremental update after swapMaster has read thousands of ps of false setup loss here, so the
 # figures after the swap come from a fresh session (the finishing stage and sign-off)
-puts "hold_vt: $total registers slowed"
+puts "hold_vt: $total registers and port buffers slowed"
 
 
 write_db $::env(RESULTS_DIR)/5_6_hold_vt.odb
