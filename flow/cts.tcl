@@ -9,14 +9,18 @@ set start_seconds [clock seconds]
 # Estimate clock wires at M5, whose resistance is 19 ohm/um against the platform's 51
 set_wire_rc -clock -layer M5
 
-# Double-width, double-spacing rule for the port nets and the trunk on M6 and M7
+# Wide rule for the port nets and the trunk on M6 and M7. Double width (64 nm) is illegal there: the
+# deck's M6.W.3 and M7.W.3 forbid a width that is an even multiple of the 32 nm minimum, and route4's
+# port nets gave 20 M6.W.3 markers at the ends of short 64 nm pieces. Three times the minimum (96 nm)
+# is the narrowest legal width above double. Spacing is double the minimum, or the 72 nm that the
+# layers' spacing tables ask of any wire wider than 33 nm, whichever is larger.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M6 M7} {
   set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [um [expr {2 * [$tech_layer getWidth]}]]
-  lappend spacings $layer [um [expr {2 * [$tech_layer getSpacing]}]]
+  lappend widths $layer [um [expr {3 * [$tech_layer getWidth]}]]
+  lappend spacings $layer [um [expr {max(2 * [$tech_layer getSpacing], [$tech_layer getSpacing [expr {3 * [$tech_layer getWidth]}] 0])}]]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 
@@ -138,7 +142,7 @@ foreach {clock settings} $fast_domains {
   puts [format "cts: %s port buffer %.1f um from its OCC" $clock $distance]
 }
 
-# Put each fast port net on the double-width rule, from the port buffer to the OCC gate
+# Put each fast port net on the wide rule, from the port buffer to the OCC gate
 foreach {clock settings} $fast_domains {
   set net [output_net [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]]
   while {$net ne "NULL"} {
