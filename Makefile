@@ -49,7 +49,9 @@ ROUTE_FIX_SETTINGS := ROUTE_FIX_NETS=''
 # Short paths left under 5 ps of hold at FF get their launching register, or the input buffer of a port,
 # one flavour slower (SLVT to LVT, LVT to RVT), which changes no pin shape and needs no routing.
 HOLD_VT_INPUTS := flow/hold_vt.tcl
-HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5
+# Paths from input ports are taken under 15 ps: sign-off's capture mode times the APB inputs on scan_clk
+# through the pclk tree and read 11.8 ps less hold on route4w's one miss than the flow's merged constraints.
+HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5 HOLD_VT_PORT_MARGIN=15
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7

@@ -35,7 +35,12 @@ proc output_setup {inst} {
 # extraction reads a few ps apart from the flow's, so paths within the margin are taken too. A register
 # that would keep less than the setup floor goes back. The flavours share pin and obstruction shapes,
 # so the routing stands.
+# A path from an input port is taken at a margin of its own. Sign-off's capture mode times the APB
+# inputs against scan_clk through the pclk tree, whose derated latency spread the flow's merged
+# constraints (on pclk) do not show: on route4w pwdata[9] to u_regs/est_shadow[6] read +11.7 ps here
+# and -0.15 ps in sign-off's capture mode at FF.
 set margin $::env(HOLD_VT_MARGIN)
+set port_margin [expr {[info exists ::env(HOLD_VT_PORT_MARGIN)] ? $::env(HOLD_VT_PORT_MARGIN) : $margin}]
 set setup_floor 30.0
 puts [format "hold_vt: before, hold slack %.1f ps fast, %.1f ps slow; setup slack %.1f ps" \
   [worst_slack -min -corner fast] [worst_slack -min -corner slow] [worst_slack -max]]
@@ -43,8 +48,20 @@ set total 0
 for {set round 1} {$round <= 3} {incr round} {
   set launches {}
   set endpoints 0
+  set path_ends {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
                       -group_path_count 10000 -endpoint_path_count 1] {
+    if {$port_margin > $margin && [[get_property $path_end startpoint] is_top_level_port]} continue
+    lappend path_ends $path_end
+  }
+  if {$port_margin > $margin} {
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $port_margin \
+                        -group_path_count 10000 -endpoint_path_count 1] {
+      set start [get_property $path_end startpoint]
+      if {[$start is_top_level_port]} { lappend path_ends $path_end }
+    }
+  }
+  foreach path_end $path_ends {
     incr endpoints
     set start [get_property $path_end startpoint]
     if {[$start is_top_level_port]} {
@@ -85,8 +102,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set kept [expr {[llength $swapped] - $restored}]
   incr total $kept
-  puts [format "hold_vt: round %d, %d endpoints under %.1f ps, %d registers and port buffers slowed, %d restored" \
-    $round $endpoints $margin $kept $restored]
+  puts [format "hold_vt: round %d, %d endpoints under %.1f ps (%.1f ps from ports), %d registers and port buffers slowed, %d restored" \
+    $round $endpoints $margin $port_margin $kept $restored]
   if {!$kept} break
 }
 # OpenSTA's incremental update after swapMaster has read thousands of ps of false setup loss here, so the
