@@ -48,27 +48,31 @@ set total 0
 for {set round 1} {$round <= 3} {incr round} {
   set launches {}
   set endpoints 0
-  set path_ends {}
+  # Start points are read at once: a later find_timing_paths frees the path ends of an earlier one
+  set starts {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
                       -group_path_count 10000 -endpoint_path_count 1] {
-    if {$port_margin > $margin && [[get_property $path_end startpoint] is_top_level_port]} continue
-    lappend path_ends $path_end
+    set start [get_property $path_end startpoint]
+    set is_port [$start is_top_level_port]
+    if {$port_margin > $margin && $is_port} continue
+    lappend starts [list $is_port [get_full_name $start] \
+                      [expr {$is_port ? "" : [get_full_name [get_cells -of_objects $start]]}]]
   }
   if {$port_margin > $margin} {
     foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $port_margin \
                         -group_path_count 10000 -endpoint_path_count 1] {
       set start [get_property $path_end startpoint]
-      if {[$start is_top_level_port]} { lappend path_ends $path_end }
+      if {[$start is_top_level_port]} { lappend starts [list 1 [get_full_name $start] ""] }
     }
   }
-  foreach path_end $path_ends {
+  foreach item $starts {
     incr endpoints
-    set start [get_property $path_end startpoint]
-    if {[$start is_top_level_port]} {
+    lassign $item is_port start_name cell_name
+    if {$is_port} {
       # A path from an input port is slowed at the port's input buffer, the first cell it drives
-      set bterm [$block findBTerm [get_full_name $start]]
+      set bterm [$block findBTerm $start_name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        utl::error FLW 958 "hold_vt: port [get_full_name $start] not found"
+        utl::error FLW 958 "hold_vt: port $start_name not found"
       }
       foreach iterm [[$bterm getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -79,7 +83,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       continue
     }
-    lappend launches [get_full_name [get_cells -of_objects $start]]
+    lappend launches $cell_name
   }
   set swapped {}
   foreach name [lsort -unique $launches] {
