@@ -35,7 +35,12 @@ proc output_setup {inst} {
 # extraction reads a few ps apart from the flow's, so paths within the margin are taken too. A register
 # that would keep less than the setup floor goes back. The flavours share pin and obstruction shapes,
 # so the routing stands.
+# A path from an input port is taken at a margin of its own. Sign-off's capture mode times the APB
+# inputs against scan_clk through the pclk tree, whose derated latency spread the flow's merged
+# constraints (on pclk) do not show: on route4w pwdata[9] to u_regs/est_shadow[6] read +11.7 ps here
+# and -0.15 ps in sign-off's capture mode at FF.
 set margin $::env(HOLD_VT_MARGIN)
+set port_margin [expr {[info exists ::env(HOLD_VT_PORT_MARGIN)] ? $::env(HOLD_VT_PORT_MARGIN) : $margin}]
 set setup_floor 30.0
 puts [format "hold_vt: before, hold slack %.1f ps fast, %.1f ps slow; setup slack %.1f ps" \
   [worst_slack -min -corner fast] [worst_slack -min -corner slow] [worst_slack -max]]
@@ -43,15 +48,31 @@ set total 0
 for {set round 1} {$round <= 3} {incr round} {
   set launches {}
   set endpoints 0
+  # Start points are read at once: a later find_timing_paths frees the path ends of an earlier one
+  set starts {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
                       -group_path_count 10000 -endpoint_path_count 1] {
-    incr endpoints
     set start [get_property $path_end startpoint]
-    if {[$start is_top_level_port]} {
+    set is_port [$start is_top_level_port]
+    if {$port_margin > $margin && $is_port} continue
+    lappend starts [list $is_port [get_full_name $start] \
+                      [expr {$is_port ? "" : [get_full_name [get_cells -of_objects $start]]}]]
+  }
+  if {$port_margin > $margin} {
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $port_margin \
+                        -group_path_count 10000 -endpoint_path_count 1] {
+      set start [get_property $path_end startpoint]
+      if {[$start is_top_level_port]} { lappend starts [list 1 [get_full_name $start] ""] }
+    }
+  }
+  foreach item $starts {
+    incr endpoints
+    lassign $item is_port start_name cell_name
+    if {$is_port} {
       # A path from an input port is slowed at the port's input buffer, the first cell it drives
-      set bterm [$block findBTerm [get_full_name $start]]
+      set bterm [$block findBTerm $start_name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        utl::error FLW 958 "hold_vt: port [get_full_name $start] not found"
+        utl::error FLW 958 "hold_vt: port $start_name not found"
       }
       foreach iterm [[$bterm getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -62,7 +83,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       continue
     }
-    lappend launches [get_full_name [get_cells -of_objects $start]]
+    lappend launches $cell_name
   }
   set swapped {}
   foreach name [lsort -unique $launches] {
@@ -85,13 +106,13 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set kept [expr {[llength $swapped] - $restored}]
   incr total $kept
-  puts [format "hold_vt: round %d, %d endpoints under %.1f ps, %d registers slowed, %d restored" \
-    $round $endpoints $margin $kept $restored]
+  puts [format "hold_vt: round %d, %d endpoints under %.1f ps (%.1f ps from ports), %d registers and port buffers slowed, %d restored" \
+    $round $endpoints $margin $port_margin $kept $restored]
   if {!$kept} break
 }
 # OpenSTA's incremental update after swapMaster has read thousands of ps of false setup loss here, so the
 # figures after the swap come from a fresh session (the finishing stage and sign-off)
-puts "hold_vt: $total registers slowed"
+puts "hold_vt: $total registers and port buffers slowed"
 
 
 write_db $::env(RESULTS_DIR)/5_6_hold_vt.odb
