@@ -3,7 +3,7 @@
 DESIGN := wrangel_tlc
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-THREADS ?= 8
+THREADS ?= 12
 
 OUT := $(abspath $(BUILD))/$(DESIGN)
 STAMPS := $(OUT)/stamps

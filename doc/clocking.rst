@@ -142,9 +142,14 @@ because the specification's estimate of the cell area proved 1.7 times too small
 that netlist had 16,300 um2 of cells and 3,765 um2 of SRAMs. Six lanes
 (about 650 um2 each) leave 15,000 um2 of cells, scan adds about 1,250 um2 and
 the tree and repair about 10%, which gives some 17,900 um2 of cells. With the
-SRAMs at 56% utilisation this needs 38,700 um2, so the core is 162 um by
-243 um, a 1.5:1 rectangle with the long edge west, and the die is 166 um by
-249 um. Places below are in um from the core's south-west corner.
+SRAMs at 56% utilisation this needs 38,700 um2, so the first core was 162 um
+by 243 um. The routed design of run ``route3`` had 18,525 um2 of cells and
+taps and 3,765 um2 of SRAMs, 56.6% of that core, so the core is now
+163.62 um by 245.43 um (3,030 sites by 909 rows), which the same areas fill
+to 55.5%. It is a 1.5:1 rectangle with the long edge west, and the die is
+167.62 um by 251.43 um. Places below are in um from the core's south-west
+corner, as they were laid out on the first core; the flow places the SRAMs
+against the edges of the present one.
 
 .. list-table::
    :header-rows: 1
@@ -197,21 +202,26 @@ Clock trees
 Each fast tree has at most 350 ps of insertion delay from its port to the
 flops at SS with the late derate, about 333 ps before it. The port buffer,
 the OCC gate and its mux take up to 100 ps, which leaves about 230 ps below
-the OCC. The routed design does not meet this budget yet. Its trees reach
-381 ps on clk_est and 368 ps on clk_smp, of which 132 and 114 ps lie
-between the port and the OCC output (run ``route3``). The variants of the
-tree tried since are in the run record ``cts3``.
+the OCC. The routed design of run ``route4w`` reaches CK_INS, of which
+CK_PORT lie between the port and the OCC output. The variants of the tree
+tried before are in the run record ``cts3``.
 
 Each tree is built by the stock tree builder from its OCC mux, with SLVT
 buffers (BUFx4 to BUFx12, BUFx16f at the root) and M5 wire estimates. The
-OCC is moved to its domain's register centroid, its mux is upsized, and a
-port net longer than 60 um gets a repeater halfway. Shallow subtrees are
+OCC is moved to its domain's register centroid and its mux is upsized.
+Clock nets that drive no register, clock gate or SRAM (the port nets and
+the tree above the leaves) route on M6 and M7, whose resistance is 12
+ohm/um against 19 on M5. Each fast port net, from the port buffer to the
+OCC gate, is on a wide rule on M6 and M7 and has no repeater. Double
+width (64 nm) is illegal there, since the kit forbids an M6 or M7
+width that is an even multiple of the 32 nm minimum (rules M6.W.3 and
+M7.W.3), so the rule is 96 nm wide with 72 nm spacing. Shallow subtrees are
 then padded with copies of their drivers until the register arrivals are
-within one buffer stage. An own trunk of BUFx16f on M6 and M7 under a
-double-width rule, with the stock builder below it, is kept as an option
-(``CTS_STYLE=trunk``). On the placed database it gave 136 ps of register
-skew on clk_est against 87 ps with the stock builder, so the stock builder
-is used.
+within one buffer stage. An own trunk of BUFx16f on M6 and M7 under the
+wide rule, with the stock builder below it, is kept as an option
+(``CTS_STYLE=trunk``). On the placed database it gave 136 ps
+of register skew on clk_est against 87 ps with the stock builder, so the
+stock builder is used.
 
 In shift every tree runs on scan_clk, so the trees' scan_clk arrivals must
 match to keep the hold repair of crossings small. Each mux has its own

@@ -114,9 +114,11 @@ Findings
      - serious
      - Port buffer, latch gate and mux take 91 ps before the OCC output
        and a flat LVT tree about 300 ps more, 391 ps against 350.
-     - 100 ps from the port through the OCC, 233 ps below it. Own trunk
-       with BUFx16f on M6 and M7, clock wires estimated at M5's
-       resistance, SLVT clock buffers where needed.
+     - 100 ps from the port through the OCC, 233 ps below it. Port nets
+       without a repeater on a 96 nm rule on M6 and M7, clock nets above
+       the leaves on M6 and M7, clock wires estimated at M5's resistance,
+       SLVT clock buffers. An own trunk of BUFx16f is kept as an option,
+       since it gave more skew than the stock builder.
      - Insertion-delay script at SS with derates, every mode.
    * - B3
      - serious
