@@ -164,3 +164,33 @@ Runs
      - 
      - 
      - cts3.rst
+   * - route4
+     - 3f970d7
+     - make final at 12 threads from synthesis: core 163.62 x 245.43 um, clock nets above the leaves on M6/M7, port nets on a 64 nm rule; whole sign-off
+     - +18.3 (SS, all clocks)
+     - 0
+     - +0.2 ps FF capture
+     - 0
+     - 20 M6.W.3 markers of the 64 nm rule, SIGNOFF FAIL
+     - 18,323
+     - route4.rst
+   * - route4w
+     - 87741da
+     - route4's placement again from the clock trees with a 96 nm port rule; whole sign-off
+     - +17.7 (SS, all clocks)
+     - 0
+     - -0.15 ps FF capture, pwdata[9]
+     - 0
+     - 0, SIGNOFF FAIL on the one hold endpoint
+     - 18,323
+     - route4.rst
+   * - route4wh
+     - d1fdcd7
+     - route4w again from hold_vt, port paths taken under 15 ps; whole sign-off
+     - +17.7 (SS, all clocks)
+     - 0
+     - +1.7 ps FF capture
+     - 0
+     - 0, SIGNOFF PASS
+     - 18,323
+     - route4.rst

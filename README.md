@@ -9,11 +9,12 @@ samples. The estimator (clk_est, 1.125 GHz) accumulates the normal equations
 over sub-blocks of 256 samples with six MAC lanes, keeps a sliding window of
 eight sub-blocks, and solves for eight complex coefficients with an LDL
 solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
-ASAP7, with seven SRAMs. Its whole sign-off run passes (`route3rf`); the
-clock insertion and utilization targets that the sign-off tool does not
-judge are still open.
+ASAP7, with seven SRAMs. Its whole sign-off run on the routed design of
+`route4wh` ends in SIGNOFF PASS; of the targets that the sign-off tool does not
+judge, the clk_est insertion delay and the clock-gate level skew are still
+open.
 
-![Routed layout (route3): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
+![Routed layout (route4wh): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
@@ -27,29 +28,30 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | bench workload, c96c2bd |
 | FIFO overflows in the workload | 0 | 0 | bench workload, c96c2bd |
 | Line and branch coverage | 90% | 99.8%, 99.8% | coverage, c96c2bd |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors argued equivalent in the verification plan | route3rf whole run, 764b818 |
-| Cells | about 52,000, ceiling 104,000 | 121,789 synthesised, 136,490 routed | route3, 7960dc2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors argued equivalent in the verification plan | route4wh whole run, d1fdcd7 |
+| Cells | about 52,000, ceiling 104,000 | 121,789 synthesised, 135,951 routed | route4wh, d1fdcd7 |
 | Setup at SS, placed, clk_est | WNS 0 (stage limit -44 ps) | +52.0 ps | place3, 1d051e7 |
 | Setup at SS, placed, clk_smp | WNS 0 (stage limit -51 ps) | +33.9 ps | place3, 1d051e7 |
 | Setup and hold after the tree | 0 | +9.9 ps, +4.1 ps (placement parasitics) | cts1, abd0ae1 |
-| Setup, routed, sign-off | WNS 0 | met in every mode and corner (+8.0 ps at SS) | route3rf whole run, 764b818 |
-| Hold, routed, sign-off | WNS 0 | met in every mode and corner (+0.5 ps at FF in capture, +3.0 ps in shift) | route3rf whole run, 764b818 |
-| Clock insertion, port to registers, SS | 350 ps | 381 ps clk_est, 368 ps clk_smp routed | route3, 7960dc2 |
-| Register skew, SS, derated | 80 ps | 63 ps clk_est, 61 ps clk_smp routed | route3, 7960dc2 |
-| Utilisation | 56% | 56.6% routed (cells, taps and SRAMs) | route3, 7960dc2 |
+| Setup, routed, sign-off | WNS 0 | met in every mode and corner (+17.7 ps at SS) | route4wh whole run, d1fdcd7 |
+| Hold, routed, sign-off | WNS 0 | met in every mode and corner (+1.7 ps at FF in capture, +5.2 ps in func and shift) | route4wh whole run, d1fdcd7 |
+| Clock insertion, port to registers, SS | 350 ps | 356.9 ps clk_est, 344.4 ps clk_smp routed | route4w, 87741da |
+| Port to OCC output, SS | 100 ps | 110.9 ps clk_est, 98.4 ps clk_smp routed | route4w, 87741da |
+| Register skew, SS, derated | 80 ps | 62.0 ps clk_est, 57.0 ps clk_smp routed | route4w, 87741da |
+| Utilisation | 56% | 55.3% routed (cells, taps and SRAMs) | route4w, 87741da |
 | Region density | at most 65% | 56.4% (MAC lanes) | place3, 1d051e7 |
-| Global route overflow | 0 | 0 (17.1% of capacity used) | route3, 7960dc2 |
-| Routing violations | 0 | 0 from the router and in sign-off's routing check | route3rf whole run, 764b818 |
-| DRC deck | 0 | 0 | route3rf whole run, 764b818 |
-| Power at the workload, TT | | 95.6 mW | route3rf whole run, 764b818 |
-| Static IR drop | 3% per rail | 2.17% at the workload (sign-off, route3rf whole run, 764b818); 2.80% VDD, 3.09% VSS at the flow's default activity (own script, route2, 7cd008a), bumps at 50 um | route3rf, route2 |
-| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route3, 7960dc2 |
-| SLVT share | at most 25% | 24.0% routed, after the ECO stage's swap | route3, 7960dc2 |
+| Global route overflow | 0 | 0 (16.8% of capacity used) | route4w, 87741da |
+| Routing violations | 0 | 0 from the router and in sign-off's routing check | route4wh whole run, d1fdcd7 |
+| DRC deck | 0 | 0 | route4wh whole run, d1fdcd7 |
+| Power at the workload, TT | | 95.4 mW | route4wh whole run, d1fdcd7 |
+| Static IR drop | 3% per rail | 2.34% at the workload (sign-off, route4wh whole run, d1fdcd7); 2.80% VDD, 3.09% VSS at the flow's default activity (own script, route2, 7cd008a), bumps at 50 um | route4wh, route2 |
+| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route4w, 87741da |
+| SLVT share | at most 25% | 24.0% routed, after the ECO stage's swap | route4w, 87741da |
 
 The cell count is 2.3 times the specification's estimate at every lane count from 6
 to 10; `runs/synth1_lane_count.rst` gives the count per unit and why L = 6
-was chosen. The outline was resized from those areas to a core of 162 um by
-243 um.
+was chosen. The outline was sized from those areas to a core of 162 um by
+243 um, and from the routed areas of `route3` to 163.62 um by 245.43 um.
 
 ## Status
 
@@ -60,17 +62,23 @@ all pass, line and branch coverage (99.8%) in CI, the constraints for func,
 shift and capture, and the flow from synthesis through scan, clock trees,
 routing, an ECO stage, a stage that routes named nets again and a stage
 that slows the launch of short paths by one threshold-voltage flavour, to a
-filled GDS (`route3rf`, `runs/route3.rst`). The whole sign-off run on it
+filled GDS (`route4wh`, `runs/route4.rst`), on a core sized from the routed
+areas of `route3` to 55.3% utilization. The whole sign-off run on it
 ends in SIGNOFF PASS: rtl, DRC, LVS with metal traced to pins, equivalence,
 crossings, the testbench on the final netlist, power, IR drop, electrical
 rules, parasitics, routing, and setup and hold in every mode and corner.
-The OCC pulse simulation passes with routed delays at SS and FF.
+The OCC pulse simulation passes with routed delays at SS and FF, and the
+shift simulation flushes a pattern through all 16 chains of the final
+netlist.
 
-Open, each with its figure in `signoff/pending`: clock insertion is 381 and
-368 ps against 350, with the port-to-OCC stretch at 132 and 114 ps against
-100 and the clock-gate level skew above its share of the budget; seven
-variants of the tree (`runs/cts3.rst`) came no nearer. Utilization is
-56.6% against 56%.
+Open, with its figure in `signoff/pending`: clk_est's clock insertion is
+356.9 ps against 350 (clk_smp 344.4 ps meets it), its port-to-OCC stretch
+110.9 ps against 100, and the skew up to the clock gates 68.0 and 94.0 ps
+against its 30.8 ps share of the budget, though the skew up to the
+registers meets 80 ps (`runs/route4.rst`, `runs/cts3.rst`). The trees are
+the stock builder's from each OCC mux with their upper levels on M6 and M7;
+an own BUFx16f trunk gave more register skew and is kept as an option
+(`doc/clocking.rst`). Hold at FF in capture is met by 1.7 ps only.
 
 ## Use
 
@@ -104,7 +112,8 @@ The flow, stage by stage, each saving its database under `build/`:
 
 Stages are redone when the content of their inputs changes, and a change of
 THREADS redoes every stage, since results repeat exactly only at a fixed
-thread count (8 for every recorded run).
+thread count: 8 for the runs up to `route3rf`, 12 (the default) from
+`route4`. CI runs the flow through global placement at 8.
 
 ## Tools
 
@@ -121,6 +130,7 @@ Own checks outside the sign-off tool:
     scripts/scan_shift_sim.py           a pattern through every scan chain
     CHECK_ODB=... openroad -exit scripts/check_occ_clocking.tcl
     make clock-report                   insertion, skew by level, SLVT share
+    ODB=... openroad -python -exit scripts/clock_layers.py   clock wire by layer (a report)
 
 ## Documents
 
