@@ -92,7 +92,10 @@ lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
 placed database and the floorplan check. The supply check on the floorplan
 runs beside global placement (`scripts/check_grid_odb.tcl`), and the bench at
 a lower priority than the flow. CI is aimed at 20 minutes. At commit
-1fa8560, in a clean clone with an empty HOME, it took 14.7 minutes, with
+e4d0eab (the core of `route4`), in a clean clone with an empty HOME and
+nothing beside it, it took 17.6 minutes: the flow 13.6 (global placement
+8.1), then the early sign-off and the floorplan check. At commit
+1fa8560 (the core of `route3`) it took 14.7 minutes, with
 the clock-tree repair of `route4` (mostly one core) running beside it: the
 flow through global placement 11.5 (synthesis 2.5, floorplan 1.8, global
 placement 6.9), with the bench, mutants and coverage beside it, then the
