@@ -224,7 +224,10 @@ only its first level, a stage of about 25 ps that buys nothing below a
 tap or a gate, so it is taken out. The builder may clone a clock gate
 whose registers spread and move each copy among its share of them; a gate
 tap whose gates then end over 60 um away takes its clock one trunk level
-higher.
+higher, through two BUFx16f relays on the way. Fed from the root alone, as
+in ``route6``, such a tap's input came 30 to 42 ps before those of the
+other clk_smp gate taps on the routed wires, and a relay with one load
+takes about 15 to 17 ps there.
 
 The OCC is moved to its domain's register centroid, its gate is SLVT and
 its mux is upsized, and the trunk's root stands beside the mux: the mux,
@@ -238,10 +241,14 @@ Clock nets that drive no register, clock gate or SRAM (the port nets, the
 trunk and the subtrees above the leaves) route on M6 and M7, whose
 resistance is 12 ohm/um against 19 on M5. Each fast port net, from the
 port buffer to the OCC gate, and the scan_clk net from its port buffer to
-the three muxes' buffers are on the wide rule and have no repeater. Double
+the two OCC muxes and the pclk test mux's buffer are on the wide rule. Double
 width (64 nm) is illegal there, since the kit forbids an M6 or M7
 width that is an even multiple of the 32 nm minimum (rules M6.W.3 and
-M7.W.3), so the rule is 96 nm wide with 72 nm spacing.
+M7.W.3), so the rule is 96 nm wide with 72 nm spacing. Sign-off's
+extraction does not credit the width: its rules hold one width a layer,
+and on ``route6`` a 40 um piece of the 96 nm scan_clk net on M7 read
+501.6 ohm, 12.5 ohm/um, the minimum-width value. The rule's wider spacing
+is all that the sign-off parasitics see of it.
 
 Shallow subtrees are then padded below the trunk, never on it: at a
 register tap's net or at a clock gate's output, with copies of the tap or
@@ -253,8 +260,13 @@ shallow subtrees on the way down, so the gates' arrivals spread as much as
 their subtrees' depths.
 
 In shift every tree runs on scan_clk, so the trees' scan_clk arrivals must
-match to keep the hold repair of crossings small. Each mux has its own
-scan_clk buffer, and BUFx4 delay stages of about 26 ps are added ahead of
+match to keep the hold repair of crossings small. The scan_clk port lies on
+the south edge at 119.5 um, about under the estimator's OCC, whose tree is
+the later one: at 63 um, in ``route6``, its path ran 188 um to the
+estimator's OCC mux and took 124.1 ps at SS, which held the insertion from
+scan_clk at 365.3 ps. The two OCC muxes take scan_clk off the port net
+without a buffer of their own (12 ps each in ``route6``), the pclk test
+mux through one, and BUFx4 delay stages of about 26 ps are added ahead of
 the earlier muxes, as many whole stages as fit into each tree's lag behind
 the latest tree's mean arrival, which stays the target (in ``route5b`` a
 target that moved with each pass overshot by 26 ps on every tree). Without this, the pclk tree
@@ -269,7 +281,10 @@ Tuning of a 300 MHz Microprocessor*: 20 ps over the trunk from the OCC to the
 clock gates, 16 ps from the gates to the leaf buffers and 16 ps from the leaf
 buffers to the flops. Clock gates serve register groups of at most about 128
 flops. Before the tree is built, each functional clock gate is moved to the
-centroid of its registers and sized to ICGx5. A gate left at one end of a
+centroid of its registers and sized to ICGx5 on SLVT: in the tree stage's
+estimate on ``route6``'s placement the latest registers came 7.2 ps
+(clk_est) and 12.7 ps (clk_smp) earlier than with LVT gates, and the 92
+gates add less than 0.1 points to the SLVT share. A gate left at one end of a
 long group drives a long root wire, and its subtree then sets the latest
 arrival of the whole domain. Each SRAM clock pin gets its own
 buffer, because its 25 fF pin would unbalance a shared leaf. The buffer hangs

@@ -4,7 +4,8 @@ set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set mux_cell AO22x2_ASAP7_75t_SL
 set occ_gate_cell ICGx2_ASAP7_75t_SL
 set occ_register_cell BUFx4_ASAP7_75t_SL
-set gate_cell ICGx5_ASAP7_75t_L
+set gate_cell ICGx5_ASAP7_75t_SL
+set far_tap_relays [expr {[info exists ::env(CTS_FAR_TAP_RELAYS)] ? $::env(CTS_FAR_TAP_RELAYS) : 2}]
 set tap_sinks [expr {[info exists ::env(CTS_TAP_SINKS)] ? $::env(CTS_TAP_SINKS) : 240}]
 set gates_per_tap 8
 set gate_tap_reach_um 30.0

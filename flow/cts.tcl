@@ -168,8 +168,10 @@ foreach {clock settings} $fast_domains {
   }
 }
 
-# Give each mux its own scan_clk buffer, so that the three scan_clk paths differ only by their wires
-foreach occ {u_occ_est u_occ_smp u_pclk_mux} {
+# The pclk test mux gets a scan_clk buffer of its own. The two OCC muxes take scan_clk straight off the
+# port net: in route6 their own buffers took 12 ps each on the path from scan_clk to every fast register
+# in shift, which held 365.3 and 370.2 ps of insertion against 350.
+foreach occ {u_pclk_mux} {
   set pin [$block findITerm $occ/u_mux/B1]
   lassign [inst_center [$pin getInst]] mx my
   insert_buffer -net [[$pin getNet] getName] -load_pins [list [get_pins $occ/u_mux/B1]] \
@@ -403,8 +405,12 @@ foreach name [lsort -unique $tree_nets] {
 puts "cts: $removed root buffers of the builder below taps and gates removed"
 
 # The builder clones a clock gate whose registers spread, and places each copy among its share of them.
-# A gate tap whose gates end further than twice the reach takes its clock one trunk level higher, which
-# comes about one stage earlier and makes up for the long wire to the gates.
+# A gate tap whose gates end further than twice the reach takes its clock one trunk level higher, through
+# far_tap_relays buffers on the way. In route6 such a tap, fed from the root alone, drove a gate and its
+# clone 95 and 105 um away; with routed wires its input came 30 to 42 ps before those of the other clk_smp
+# gate taps (118.0 against 147.7 to 160.5 ps at SS), and its gates 25 to 35 ps before the others. A relay
+# with one load takes about 15 to 17 ps there (the pads of the same run), so two make up for the level
+# while the tap keeps the long wire off the branch net.
 foreach tap [$block getInsts] {
   if {![string match clock_gate_tap_* [$tap getName]]} continue
   lassign [inst_center $tap] tx ty
@@ -419,9 +425,21 @@ foreach tap [$block getInsts] {
   set driver [[$feed getFirstOutput] getInst]
   if {![string match clock_branch_* [$driver getName]]} continue
   set upper [[$driver findITerm A] getNet]
+  lassign [inst_center [[$upper getFirstOutput] getInst]] ux uy
+  set suffix [lindex [split [$tap getName] _] 3]
+  set net $upper
+  for {set k 1} {$k <= $far_tap_relays} {incr k} {
+    set fraction [expr {double($k) / ($far_tap_relays + 1)}]
+    set center [list [expr {round($ux + $fraction * ($tx - $ux))}] [expr {round($uy + $fraction * ($ty - $uy))}]]
+    lassign [new_buffer clock_branch_${suffix}_relay_[$tap getName]_$k $center] relay relay_net
+    [$relay findITerm A] connect $net
+    assign_ndr -ndr clock_trunk -net [$relay_net getName]
+    set net $relay_net
+  }
   [$tap findITerm A] disconnect
-  [$tap findITerm A] connect $upper
-  puts [format "cts: %s, gates up to %.0f um away, fed from %s in place of %s" [$tap getName] $far [$upper getName] [$feed getName]]
+  [$tap findITerm A] connect $net
+  puts [format "cts: %s, gates up to %.0f um away, fed from %s through %d relays in place of %s" [$tap getName] $far \
+    [$upper getName] $far_tap_relays [$feed getName]]
 }
 } else {
   utl::error FLW 935 "cts: unknown style $style"

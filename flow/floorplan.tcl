@@ -161,11 +161,15 @@ place_edge west 67 123 [concat [bus rx_out_tdata] [ports rx_out_tvalid]]
 place_edge north 28 64 [concat [bus tx_ref_tdata] [ports tx_ref_tvalid]]
 place_edge north 95 100 [ports {clk_est rst_est_n}]
 
-# South: APB under the register file, scan_clk midway between the two OCCs, test ports to either side
+# South: APB under the register file, test ports to either side, scan_clk in the gap before the scan
+# outputs, about under the estimator's OCC. In route6 scan_clk sat at 63 um, 188 um of wire from the
+# estimator's OCC mux and 100 um from the sample path's, and the longer path held the estimator's
+# insertion from scan_clk in shift at 365.3 ps against 350; at 119.5 um the two are about 146 and 156 um.
 place_edge south 10 36 [concat [ports {test_mode scan_en}] [bus scan_in]]
 place_edge south 39 59 [concat [ports {psel penable pwrite}] [bus paddr]]
-place_edge south 62 67 [ports {scan_clk pclk presetn}]
+place_edge south 62 67 [ports {pclk presetn}]
 place_edge south 69 118 [concat [bus pwdata] [bus prdata] [ports {pready pslverr irq}]]
+place_edge south 118.5 120.5 [ports scan_clk]
 place_edge south 121 159 [bus scan_out]
 
 # Every port must have a place
