@@ -40,8 +40,10 @@ committed.
        of 100 captures at SS and 40 at FF
    * - ``scripts/check_occ_clocking.tcl``
      - A netlist with an OCC gate's SE on scan_en; a database with one flop
-       on the raw clk_est port and one on the other domain's clock
-     - Both flops and the gate named, exit 1
+       on the raw clk_est port and one on the other domain's clock; a
+       database with the tree builder's clone of a clk_smp gate on a clk_est
+       tap
+     - Both flops, the gate and the clone with its registers named, exit 1
    * - ``scripts/fourstate_sim.sh``
      - ``apb_regs.sv`` without the reset of its IRQ status
      - prdata unknown when 0x008 is read
@@ -90,5 +92,11 @@ On ``route6``'s final database ``scripts/check_occ_clocking.tcl`` failed
 on a correct input: the tree builder had cloned a clock gate as
 ``clone_1_u_smp/u_timer/u_slot_gate/u_icg``, whose name matched no entry of
 the script's table of domains. The script now takes a clone's expected
-clock from the gate it was cloned from, and passes on that database. The
-bad inputs in its row above were not run again after this change.
+clock from the gate it was cloned from, and passes on that database. After
+the change the bad inputs of its row above were made again from
+``route6``'s final database by ``tests/occ/bad_clocking.tcl``, which moves
+the pins in an odb session and writes a copy: ``u_occ_est/u_gate`` with SE on scan_en, one clk_est flop on the
+raw port and one clk_smp flop on a clk_est tap, and
+``clone_1_u_smp/u_timer/u_slot_gate/u_icg`` on a clk_est tap. Each failed
+with exit 1, naming the gate, the two flops, and the clone with its
+registers.
