@@ -212,17 +212,33 @@ proc scan_arrival {occ} {
 # The target is the latest tree's mean before any delay, and a tree takes only the whole stages that
 # fit into its lag: in route5b a moving target (the latest mean of each pass) and at least one stage
 # for any lag of 15 ps overshot by 10 ps on the pclk tree, which then made the two fast trees lag and
-# take a stage each, 26 ps of scan_clk insertion on every tree.
+# take a stage each, 26 ps of scan_clk insertion on every tree. A tree whose stages leave it further
+# from the target than before takes them back and gets no more: the first tree of route7 lagged by
+# 20.1 ps, and its stage, at the mux behind the long port net, took 40 ps and left it 19.9 ps late.
+proc scan_stage_undo {buffer} {
+  set input_net [[input_iterm $buffer] getNet]
+  set output_net [output_net $buffer]
+  set loads {}
+  foreach iterm [$output_net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
 set scan_roots {u_occ_est u_occ_smp u_pclk_mux}
 set target ""
+set settled {}
 for {set pass 1} {$pass <= 6} {incr pass} {
   set means {}
   foreach occ $scan_roots { dict set means $occ [scan_arrival $occ] }
   if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $means]] }
   puts [format "cts: scan_clk pass %d, target %.1f ps, mean arrivals %s ps" $pass $target \
     [join [lmap {occ mean} $means { format "%s %.1f" $occ $mean }] {, }]]
-  set inserted 0
+  set stages {}
   foreach occ $scan_roots {
+    if {$occ in $settled} continue
     set lag [expr {$target - [dict get $means $occ]}]
     set count [expr {int(($lag + $scan_step_ps) / $scan_buffer_ps)}]
     if {$count < 1} continue
@@ -231,11 +247,23 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     for {set k 0} {$k < $count} {incr k} {
       insert_buffer -net [[$pin getNet] getName] -load_pins [list [get_pins $occ/u_mux/B1]] \
         -buffer_cell $scan_delay_cell -location [list [um $x] [um $y]] -buffer_name clock_scan_delay
-      incr inserted
+      dict lappend stages $occ [[[$pin getNet] getFirstOutput] getInst]
     }
   }
-  if {!$inserted} break
+  if {![dict size $stages]} break
   retime
+  set undone 0
+  dict for {occ buffers} $stages {
+    set before [expr {abs($target - [dict get $means $occ])}]
+    set mean [scan_arrival $occ]
+    if {abs($target - $mean) < $before} continue
+    foreach buffer [lreverse $buffers] { scan_stage_undo $buffer }
+    lappend settled $occ
+    incr undone
+    puts [format "cts: scan_clk, %s at %.1f ps with %d stages, %.1f ps from the target against %.1f before: stages taken back" \
+      $occ $mean [llength $buffers] [expr {abs($target - $mean)}] $before]
+  }
+  if {$undone} { retime }
 }
 
 # Legalise the tree, OCCs and pads
