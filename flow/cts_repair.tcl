@@ -212,9 +212,10 @@ proc scan_arrival {occ} {
 # The target is the latest tree's mean before any delay, and a tree takes only the whole stages that
 # fit into its lag: in route5b a moving target (the latest mean of each pass) and at least one stage
 # for any lag of 15 ps overshot by 10 ps on the pclk tree, which then made the two fast trees lag and
-# take a stage each, 26 ps of scan_clk insertion on every tree. A tree whose stages leave it further
-# from the target than before takes them back and gets no more: the first tree of route7 lagged by
-# 20.1 ps, and its stage, at the mux behind the long port net, took 40 ps and left it 19.9 ps late.
+# take a stage each, 26 ps of scan_clk insertion on every tree. A tree whose stages do not halve its
+# distance from the target takes them back and gets no more, since they cost insertion and buy little
+# hold: the first tree of route7 lagged by 20.1 ps, and its stage, at the mux behind the long port net,
+# took 40 ps and left it 19.9 ps late.
 proc scan_stage_undo {buffer} {
   set input_net [[input_iterm $buffer] getNet]
   set output_net [output_net $buffer]
@@ -256,7 +257,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   dict for {occ buffers} $stages {
     set before [expr {abs($target - [dict get $means $occ])}]
     set mean [scan_arrival $occ]
-    if {abs($target - $mean) < $before} continue
+    if {abs($target - $mean) <= 0.5 * $before} continue
     foreach buffer [lreverse $buffers] { scan_stage_undo $buffer }
     lappend settled $occ
     incr undone
