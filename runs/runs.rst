@@ -224,3 +224,13 @@ Runs
      - 0, SIGNOFF PASS
      - 18,108
      - route6.rst
+   * - route7
+     - 9071e90
+     - synthesis onwards on an empty build: scan_clk port under the estimator's OCC, SLVT clock gates, far gate tap through two relays; whole sign-off
+     - +18.7 (SS, all clocks)
+     - 0
+     - +0.009 ps FF shift
+     - 0
+     - 0, SIGNOFF PASS
+     - 18,163
+     - route7.rst
