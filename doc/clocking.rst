@@ -202,10 +202,10 @@ Clock trees
 Each fast tree has at most 350 ps of insertion delay from its port to the
 flops at SS with the late derate, about 333 ps before it. The port buffer,
 the OCC gate and its mux take up to 100 ps, which leaves about 230 ps below
-the OCC. The routed design of run ``route6`` reaches 332.5 ps on
-clk_est and 308.9 ps on clk_smp, of which 92.3 and 79.3 ps lie between the
-port and the OCC output (run record ``route6``). The variants of the tree
-tried before are in the run records ``cts3``, ``route5`` and ``route6``.
+the OCC. The routed design of run ``route7`` reaches 324.9 ps on
+clk_est and 302.0 ps on clk_smp with sign-off's parasitics (run record
+``route7``). The variants of the tree tried before are in the run records
+``cts3``, ``route5``, ``route6`` and ``route7``.
 
 Each fast tree starts with the project's own trunk from its OCC mux
 (``flow/cts.tcl``): a BUFx16f root beside the mux, then inner BUFx16f
@@ -293,13 +293,11 @@ is padded to its partner registers' mean arrival. Registers on
 port paths sit within 25 ps of their domain's mean arrival, which keeps them
 inside the sign-off limit of 5% of the period or 30 ps.
 
-On ``route6`` at SS with the derates the clk_est gates lie within 23.0 ps,
+On ``route7`` at SS with the derates the clk_est gates lie within 23.9 ps,
 inside the trunk's share of 30.8 ps, and the skew up to the registers is
-71.2 and 65.8 ps. The level split is not met on the clk_smp gates (51.5 ps):
-``u_smp/u_timer/u_slot_gate`` and the builder's clone of it, whose tap takes
-its clock from the trunk's root to make up for their 95 and 105 um of
-wire, come 25 to 35 ps before the other gates on the routed wires; the
-others lie within 20.3 ps. Nor is it met at the leaf buffers (70.4 and
-68.5 ps against 55.4): the pads equalise the registers, and a heavy leaf
-takes longer to reach them than a light one, so the leaves of deep and
-shallow subtrees part by that difference.
+67.9 and 61.4 ps. The level split is not met on the clk_smp gates
+(38.4 ps, 51.5 ps in ``route6`` before the far gate tap got its relays).
+Nor is it met at the leaf buffers (64.3 and 65.5 ps against 55.4): the
+pads equalise the registers, and a heavy leaf takes longer to reach them
+than a light one, so the leaves of deep and shallow subtrees part by that
+difference.
