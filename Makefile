@@ -49,18 +49,13 @@ ECO_SETTINGS := ECO_REPAIR=1 ECO_RECLOCK=1 ECO_SLVT_SHARE=24 ECO_REROUTE=all HOL
 # last check did not report. route3 needed two (an M4 corner spacing); none is named for this layout yet.
 ROUTE_FIX_INPUTS := flow/route_fix.tcl
 ROUTE_FIX_SETTINGS := ROUTE_FIX_NETS=''
-# Short paths left under 5 ps of hold at FF get their launching register, or the input buffer of a port,
-# one flavour slower (SLVT to LVT, LVT to RVT), which changes no pin shape and needs no routing.
-HOLD_VT_INPUTS := flow/hold_vt.tcl
-# Paths from input ports are taken under 15 ps: sign-off's capture mode times the APB inputs on scan_clk
-# through the pclk tree and read 11.8 ps less hold on route4w's one miss than the flow's merged constraints.
-# Cells named from sign-off's hold reports of route5, each one flavour slower. Shift and capture time the
-# APB inputs against scan_clk's mean arrival, which the pclk tree follows by about 80 ps at SS, and the
-# merged constraints do not show it: pwdata[3] to u_regs/command[3] missed by 6.6 ps in shift at SS and
-# pwdata[1], [8], [18], [20] and [23] kept 0 to 5 ps. Each path's last gate feeds only its register;
-# pwdata[23]'s is RVT already, so its input buffer is named, and pwdata[3] gets both.
-HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5 HOLD_VT_PORT_MARGIN=15 \
-  HOLD_VT_CELLS='u_regs/_7274_ input220 u_regs/_5231_ u_regs/_7151_ u_regs/_7117_ u_regs/_7110_ input210'
+# Short paths left under 5 ps of hold at FF in any mode get their launching register, or the input
+# buffer of a port, one flavour slower (SLVT to LVT, LVT to RVT), which changes no pin shape and needs no
+# routing. Each mode is timed under its own constraints in a session of its own, shift first and func
+# last, so that the at-speed modes hold every earlier swap to their setup floor.
+HOLD_VT_INPUTS := flow/hold_vt.tcl $(SDC_FILES)
+HOLD_VT_MODES := shift capture func
+HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5 HOLD_VT_PORT_MARGIN=10
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7
@@ -180,8 +175,17 @@ $(OUT)/route_fix.odb: $(STAMPS)/route_fix.sha $(OUT)/eco.odb
 # Hold by threshold voltage, which the finishing stage then reads as 5_route.*
 hold_vt: $(OUT)/hold_vt.odb
 $(OUT)/hold_vt.odb: $(STAMPS)/hold_vt.sha $(OUT)/route_fix.odb
-	$(ORFS) $(HOLD_VT_SETTINGS) run RUN_SCRIPT=$(abspath flow/hold_vt.tcl) RUN_LOG_NAME_STEM=5_6_hold_vt
-	grep "^hold_vt:" $(OUT)/logs/5_6_hold_vt.log
+	rm -f $(RESULTS)/5_6_hold_vt_swaps.txt
+	input=5_5_route_fix.odb; \
+	for mode in $(HOLD_VT_MODES); do \
+	  $(ORFS) $(HOLD_VT_SETTINGS) HOLD_VT_MODE=$$mode HOLD_VT_SDC=$(abspath constraints)/$(DESIGN)_$$mode.sdc \
+	    HOLD_VT_INPUT=$$input HOLD_VT_OUTPUT=5_6_hold_vt_$$mode.odb \
+	    run RUN_SCRIPT=$(abspath flow/hold_vt.tcl) RUN_LOG_NAME_STEM=5_6_hold_vt_$$mode || exit 1; \
+	  grep "^hold_vt:" $(OUT)/logs/5_6_hold_vt_$$mode.log | grep -v " to \| back to " ; \
+	  input=5_6_hold_vt_$$mode.odb; \
+	done
+	cp $(RESULTS)/5_6_hold_vt_$(lastword $(HOLD_VT_MODES)).odb $(RESULTS)/5_6_hold_vt.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_6_hold_vt.sdc
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_6_hold_vt.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_6_hold_vt.sdc $(RESULTS)/5_route.sdc

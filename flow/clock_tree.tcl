@@ -10,6 +10,9 @@ set tap_sinks [expr {[info exists ::env(CTS_TAP_SINKS)] ? $::env(CTS_TAP_SINKS) 
 set gates_per_tap 8
 set gate_tap_reach_um 30.0
 set pad_step_ps 12.0
+# A BUFx8 pad at a clock gate's output takes about 20 ps at SS. Sized by the stage of the leaf buffers
+# below it (up to 52 ps on wide leaves), gated subtrees that lagged by 15 to 30 ps took no pad.
+set gate_pad_ps 20.0
 set sram_cell BUFx8_ASAP7_75t_SL
 set repeater_distance_um 150.0
 set scan_delay_cell BUFx4_ASAP7_75t_L

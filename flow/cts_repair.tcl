@@ -48,14 +48,12 @@ proc pad_net {net clock target step} {
   }
 
   # A copy of the driver adds about the driver's own stage. Below a clock gate, whose own stage (about
-  # 35 ps) is no measure, the pad adds about the stage of the buffers that it drives.
+  # 35 ps) is no measure, the pad adds the delay of one BUFx8.
   set driver [$net getFirstOutput]
   set stage $step
   set stage_cells [expr {[string match BUF* [master_of $driver]] ? [list [$driver getInst]] : {}}]
   if {![llength $stage_cells]} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [master_of $iterm]]} { lappend stage_cells [$iterm getInst] }
-    }
+    set stage $::gate_pad_ps
   }
   foreach cell $stage_cells {
     set input [input_iterm $cell]

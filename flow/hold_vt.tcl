@@ -1,6 +1,14 @@
 # Wrangel-TLC hold repair by threshold voltage
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_route_fix.odb 5_5_route_fix.sdc
+
+# One session a mode, each on the previous session's database, under that mode's own constraints
+# as sign-off times it: the flow's merged constraints showed neither the APB inputs that shift and
+# capture time against scan_clk's mean arrival nor route7's one path at FF in shift (+0.009 ps in
+# sign-off)
+set mode $::env(HOLD_VT_MODE)
+set ::clock_tree_built 1
+file copy -force $::env(HOLD_VT_SDC) $::env(RESULTS_DIR)/5_6_hold_vt_$mode.sdc
+load_design $::env(HOLD_VT_INPUT) 5_6_hold_vt_$mode.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 # The ECO's extraction; the nets that route_fix routed again keep their old parasitics here
@@ -29,20 +37,46 @@ proc output_setup {inst} {
   return $slack
 }
 
+# Cells that earlier sessions slowed are held to this mode's setup floor first, on fresh timing, so
+# that a swap made under the slow scan_clk of shift still meets setup at speed
+set setup_floor 30.0
+set ledger $::env(RESULTS_DIR)/5_6_hold_vt_swaps.txt
+set earlier {}
+if {[file exists $ledger]} {
+  set file [open $ledger]
+  set earlier [split [string trim [read $file]] "\n"]
+  close $file
+}
+set kept_earlier {}
+set restored_earlier 0
+foreach line $earlier {
+  if {$line eq ""} continue
+  lassign $line name master swapped_in
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 957 "hold_vt: $name, slowed in $swapped_in, not found"
+  }
+  if {[output_setup $inst] < $setup_floor} {
+    puts "hold_vt: $name, slowed in $swapped_in, back to $master for setup in $mode"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored_earlier
+  } else {
+    lappend kept_earlier $line
+  }
+}
+puts "hold_vt: $mode, [llength $kept_earlier] cells slowed in earlier modes kept, $restored_earlier restored for setup"
+
 # Slow the launching register of each path under the margin at the fast corner, or the input buffer
 # of a path that starts at a port.
 # The ECO's whole reroute moves hold by up to 20 ps on a few paths after its repair, and sign-off's own
 # extraction reads a few ps apart from the flow's, so paths within the margin are taken too. A register
 # that would keep less than the setup floor goes back. The flavours share pin and obstruction shapes,
 # so the routing stands.
-# A path from an input port is taken at a margin of its own. Sign-off's capture mode times the APB
-# inputs against scan_clk through the pclk tree, whose derated latency spread the flow's merged
-# constraints (on pclk) do not show: on route4w pwdata[9] to u_regs/est_shadow[6] read +11.7 ps here
-# and -0.15 ps in sign-off's capture mode at FF.
+# A path from an input port is taken at a margin of its own, since slowing an input buffer costs
+# nothing elsewhere.
 set margin $::env(HOLD_VT_MARGIN)
 set port_margin [expr {[info exists ::env(HOLD_VT_PORT_MARGIN)] ? $::env(HOLD_VT_PORT_MARGIN) : $margin}]
-set setup_floor 30.0
-puts [format "hold_vt: before, hold slack %.1f ps fast, %.1f ps slow; setup slack %.1f ps" \
+puts [format "hold_vt: $mode, before, hold slack %.1f ps fast, %.1f ps slow; setup slack %.1f ps" \
   [worst_slack -min -corner fast] [worst_slack -min -corner slow] [worst_slack -max]]
 set total 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -102,40 +136,26 @@ for {set round 1} {$round <= 3} {incr round} {
       incr restored
     } else {
       puts "hold_vt: [$inst getName] $master to [[$inst getMaster] getName]"
+      lappend kept_earlier [list [$inst getName] $master $mode]
     }
   }
   set kept [expr {[llength $swapped] - $restored}]
   incr total $kept
-  puts [format "hold_vt: round %d, %d endpoints under %.1f ps (%.1f ps from ports), %d registers and port buffers slowed, %d restored" \
+  puts [format "hold_vt: $mode, round %d, %d endpoints under %.1f ps (%.1f ps from ports), %d registers and port buffers slowed, %d restored" \
     $round $endpoints $margin $port_margin $kept $restored]
   if {!$kept} break
 }
-# Cells named by hand from sign-off's hold reports, each one flavour slower: paths that the flow's merged
-# constraints do not show, such as the APB inputs that shift and capture time against scan_clk's mean arrival
-set named [expr {[info exists ::env(HOLD_VT_CELLS)] ? $::env(HOLD_VT_CELLS) : ""}]
-foreach name $named {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 959 "hold_vt: named cell $name not found"
-  }
-  set master [[$inst getMaster] getName]
-  set slower [[ord::get_db] findMaster [slower_master $master]]
-  if {$slower eq "NULL"} {
-    puts "hold_vt: named $name is $master already, the slowest flavour"
-    continue
-  }
-  $inst swapMaster $slower
-  if {[output_setup $inst] < $setup_floor} {
-    utl::error FLW 959 "hold_vt: named cell $name as [$slower getName] leaves under $setup_floor ps of setup"
-  }
-  puts "hold_vt: named $name $master to [$slower getName]"
-  incr total
-}
-
 # OpenSTA's incremental update after swapMaster has read thousands of ps of false setup loss here, so the
 # figures after the swap come from a fresh session (the finishing stage and sign-off)
-puts "hold_vt: $total registers and port buffers slowed"
+puts "hold_vt: $mode, $total registers and port buffers slowed"
 
-
-write_db $::env(RESULTS_DIR)/5_6_hold_vt.odb
-file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_6_hold_vt.sdc
+# A cell slowed twice keeps its first master as the one to restore
+set file [open $ledger w]
+set seen {}
+foreach line $kept_earlier {
+  if {[dict exists $seen [lindex $line 0]]} continue
+  dict set seen [lindex $line 0] 1
+  puts $file $line
+}
+close $file
+write_db $::env(RESULTS_DIR)/$::env(HOLD_VT_OUTPUT)
