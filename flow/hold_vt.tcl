@@ -17,6 +17,22 @@ foreach corner $::env(CORNERS) {
 }
 set block [ord::get_db_block]
 
+# OpenSTA passes no clock edge through a clock gate whose enable is held at 1, so registers that
+# sign-off times are left untimed here. In shift, scan_en high holds every functional gate's test
+# enable, so scan_en is released and held at 1 on the scan flops' SE pins instead, and paths from the
+# port, which sign-off holds constant, are cut. In func, test_mode low holds the OCC gates' enable, and
+# the fast registers are timed in the capture session, on the same clock paths and data paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_pins {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { lappend scan_pins [sta::find_pin [$inst getName]/SE] }
+  }
+  set_case_analysis 1 $scan_pins
+  set_false_path -from [get_ports scan_en]
+  puts "hold_vt: shift, scan_en released and held at 1 on [llength $scan_pins] scan flops"
+}
+
 # Next slower flavour, same footprint
 proc slower_master {name} {
   if {[regexp {^(.*)_SL$} $name -> base]} { return ${base}_L }
