@@ -78,7 +78,11 @@ In func and capture, every crossing between clocks is bounded by
 are synchronous paths that keep their setup and hold checks. Hold between the
 two fast trees in shift is closed by matching the scan_clk paths into both
 OCCs and by hold repair. The flow uses one merged SDC with test_mode and
-scan_en free, so it repairs func and shift paths together.
+scan_en free, so it repairs func and shift paths together. The merged SDC
+does not show every hold path of the three modes (the APB inputs in shift
+and capture are timed against scan_clk's mean arrival), so the last repair
+on the routed design, which slows the launching register of a short path
+by one threshold-voltage flavour, times each mode under its own SDC at FF.
 
 Capture sequence
 ~~~~~~~~~~~~~~~~
@@ -202,10 +206,11 @@ Clock trees
 Each fast tree has at most 350 ps of insertion delay from its port to the
 flops at SS with the late derate, about 333 ps before it. The port buffer,
 the OCC gate and its mux take up to 100 ps, which leaves about 230 ps below
-the OCC. The routed design of run ``route7`` reaches 324.9 ps on
-clk_est and 302.0 ps on clk_smp with sign-off's parasitics (run record
-``route7``). The variants of the tree tried before are in the run records
-``cts3``, ``route5``, ``route6`` and ``route7``.
+the OCC. The routed design of run ``route8`` reaches 324.3 ps on
+clk_est and 302.1 ps on clk_smp with sign-off's parasitics, of which 89.1
+and 80.3 ps lie between the port and the OCC output (run record
+``route8``). The variants of the tree tried before are in the run records
+``cts3``, ``route5``, ``route6``, ``route7`` and ``route8``.
 
 Each fast tree starts with the project's own trunk from its OCC mux
 (``flow/cts.tcl``): a BUFx16f root beside the mux, then inner BUFx16f
@@ -253,7 +258,13 @@ is all that the sign-off parasitics see of it.
 Shallow subtrees are then padded below the trunk, never on it: at a
 register tap's net or at a clock gate's output, with copies of the tap or
 with BUFx8 below a gate, towards the latest register arrival of the domain
-before any pad, until the rest lie within about a stage. The stock builder
+before any pad, until the rest lie within about three quarters of a stage.
+A pad below a gate counts as 20 ps, the delay of one BUFx8 there, so a
+gated subtree that lags by 15 ps or more takes one. Counted as the stage of
+the leaf buffers below the gate, up to 52 ps on leaves about 60 um wide, it
+left gated subtrees 15 to 30 ps early, and these set the earliest leaf
+buffers of each domain in the tree stage's estimate (run record
+``route8``). The stock builder
 alone from each OCC mux stays as an option (``CTS_STYLE=stock``), the tree
 of the runs up to ``route5b``: its latency balancer delays the gates of
 shallow subtrees on the way down, so the gates' arrivals spread as much as
@@ -293,11 +304,10 @@ is padded to its partner registers' mean arrival. Registers on
 port paths sit within 25 ps of their domain's mean arrival, which keeps them
 inside the sign-off limit of 5% of the period or 30 ps.
 
-On ``route7`` at SS with the derates the clk_est gates lie within 23.9 ps,
+On ``route8`` at SS with the derates the clk_est gates lie within 22.8 ps,
 inside the trunk's share of 30.8 ps, and the skew up to the registers is
-67.9 and 61.4 ps. The level split is not met on the clk_smp gates
-(38.4 ps, 51.5 ps in ``route6`` before the far gate tap got its relays).
-Nor is it met at the leaf buffers (64.3 and 65.5 ps against 55.4): the
-pads equalise the registers, and a heavy leaf takes longer to reach them
-than a light one, so the leaves of deep and shallow subtrees part by that
-difference.
+67.5 and 62.6 ps. The level split is not met on the clk_smp gates
+(37.8 ps) nor at the leaf buffers (63.4 and 66.9 ps against 55.4). The
+pads are set on placement estimates, which put clk_est's registers within
+24 ps of each other, and on the routed wires they spread by 41 ps, so the
+leaf buffers above them part by as much.

@@ -234,3 +234,13 @@ Runs
      - 0, SIGNOFF PASS
      - 18,163
      - route7.rst
+   * - route8
+     - f63b791
+     - route7's flow again from the clock trees on a rebuild of its placement: a pad below a clock gate counted as one BUFx8, hold repair per mode; whole sign-off
+     - +14.65 (SS, all clocks)
+     - 0
+     - +1.93 ps FF shift
+     - 0
+     - 0, SIGNOFF PASS
+     - 18,155
+     - route8.rst

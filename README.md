@@ -10,12 +10,12 @@ over sub-blocks of 256 samples with six MAC lanes, keeps a sliding window of
 eight sub-blocks, and solves for eight complex coefficients with an LDL
 solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs. Its whole sign-off run on the routed design of
-`route7` ends in SIGNOFF PASS. Of the targets that the sign-off tool does not
+`route8` ends in SIGNOFF PASS. Of the targets that the sign-off tool does not
 judge, the skew split by tree level is still open at the clk_smp clock gates
 and at the leaf buffers of both fast trees, so the project's own clock report
 fails and the design is not signed off.
 
-![Routed layout (route7): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
+![Routed layout (route8): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
@@ -29,25 +29,25 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 | New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | bench workload, c96c2bd |
 | FIFO overflows in the workload | 0 | 0 | bench workload, c96c2bd |
 | Line and branch coverage | 90% | 99.8%, 99.8% | coverage, c96c2bd |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors argued equivalent in the verification plan | route7 whole run, 9071e90 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors argued equivalent in the verification plan | route8 whole run, f63b791 |
 | Cells | about 52,000, ceiling 104,000 | 121,789 synthesised, 133,426 routed (standard cells without taps and fill) | route6, 1e16a36 |
 | Setup at SS, placed, clk_est | WNS 0 (stage limit -44 ps) | +52.0 ps | place3, 1d051e7 |
 | Setup at SS, placed, clk_smp | WNS 0 (stage limit -51 ps) | +33.9 ps | place3, 1d051e7 |
 | Setup and hold after the tree | 0 | +9.9 ps, +4.1 ps (placement parasitics) | cts1, abd0ae1 |
-| Setup, routed, sign-off | WNS 0 | met in every mode and corner (+18.7 ps at SS) | route7 whole run, 9071e90 |
-| Hold, routed, sign-off | WNS 0 | met in every mode and corner (+0.009 ps at FF in shift, +2.5 ps in capture, +5.0 ps in func) | route7 whole run, 9071e90 |
-| Clock insertion, port to registers, SS | 350 ps | 324.9 ps clk_est, 302.0 ps clk_smp routed (313.6 and 326.2 ps from scan_clk in shift) | route7, 9071e90 |
-| Port to OCC output, SS | 100 ps | 92.3 ps clk_est, 79.3 ps clk_smp routed | route6, 1e16a36 |
-| Register skew, SS, derated | 80 ps | 67.9 ps clk_est, 61.4 ps clk_smp routed; up to the clock gates 23.9 and 38.4 ps against the level budget's 30.8, up to the leaf buffers 64.3 and 65.5 ps against 55.4 | route7, 9071e90 |
-| Utilisation | 56% | 54.9% routed (cells, taps and SRAMs) | route7, 9071e90 |
+| Setup, routed, sign-off | WNS 0 | met in every mode and corner (+14.65 ps at SS) | route8 whole run, f63b791 |
+| Hold, routed, sign-off | WNS 0 | met in every mode and corner (+1.93 ps at FF in shift, +3.66 ps in capture, +5.53 ps in func) | route8 whole run, f63b791 |
+| Clock insertion, port to registers, SS | 350 ps | 324.3 ps clk_est, 302.1 ps clk_smp routed (313.5 and 326.4 ps from scan_clk in shift) | route8, f63b791 |
+| Port to OCC output, SS | 100 ps | 89.1 ps clk_est, 80.3 ps clk_smp routed | route8, f63b791 |
+| Register skew, SS, derated | 80 ps | 67.5 ps clk_est, 62.6 ps clk_smp routed; up to the clock gates 22.8 and 37.8 ps against the level budget's 30.8, up to the leaf buffers 63.4 and 66.9 ps against 55.4 | route8, f63b791 |
+| Utilisation | 56% | 54.9% routed (cells, taps and SRAMs) | route8, f63b791 |
 | Region density | at most 65% | 56.4% (MAC lanes) | place3, 1d051e7 |
-| Global route overflow | 0 | 0 (16.8% of capacity used) | route7, 9071e90 |
-| Routing violations | 0 | 0 from the router and in sign-off's routing check | route7 whole run, 9071e90 |
-| DRC deck | 0 | 0 | route7 whole run, 9071e90 |
-| Power at the workload, TT | | 97.1 mW (clock 20.1 mW) | route7 whole run, 9071e90 |
-| Static IR drop | 3% per rail | 2.34% VDD, 1.98% VSS at the workload (sign-off, route7 whole run, 9071e90); 2.80% VDD, 3.09% VSS at the flow's default activity (own script, route2, 7cd008a), bumps at 50 um | route7, route2 |
-| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route7, 9071e90 |
-| SLVT share | at most 25% | 24.0% routed, after the ECO stage's swap | route7, 9071e90 |
+| Global route overflow | 0 | 0 (16.75% of capacity used) | route8, f63b791 |
+| Routing violations | 0 | 0 from the router and in sign-off's routing check | route8 whole run, f63b791 |
+| DRC deck | 0 | 0 | route8 whole run, f63b791 |
+| Power at the workload, TT | | 97.0 mW (clock 20.0 mW) | route8 whole run, f63b791 |
+| Static IR drop | 3% per rail | 2.34% VDD, 1.98% VSS at the workload (sign-off, route8 whole run, f63b791); 2.80% VDD, 3.09% VSS at the flow's default activity (own script, route2, 7cd008a), bumps at 50 um | route8, route2 |
+| Scan chains | 16, balanced within 10% in each domain | 16 (11, 4, 1), within 1 flop; shift simulation passes routed | route8, f63b791 |
+| SLVT share | at most 25% | 24.0% routed, after the ECO stage's swap | route8, f63b791 |
 
 The cell count is 2.3 times the specification's estimate at every lane count from 6
 to 10; `runs/synth1_lane_count.rst` gives the count per unit and why L = 6
@@ -62,9 +62,9 @@ register pairs synthesis had merged), the testbench with twelve runs that
 all pass, line and branch coverage (99.8%) in CI, the constraints for func,
 shift and capture, and the flow from synthesis through scan, clock trees,
 routing, an ECO stage, a stage that routes named nets again and a stage
-that slows the launch of short paths, and cells named from sign-off's hold
-reports, by one threshold-voltage flavour, to a filled GDS (`route7`,
-`runs/route7.rst`), on a core sized from the routed areas of `route3` to
+that slows the launch of short paths in each mode by one threshold-voltage
+flavour, to a filled GDS (`route8`,
+`runs/route8.rst`), on a core sized from the routed areas of `route3` to
 54.9% utilization. The clock trees are the project's own BUFx16f trunk
 from each OCC, by median bisection with every tap at one depth, on a wide
 rule on M6 and M7, with the stock builder below its taps and clock gates
@@ -73,20 +73,21 @@ sign-off run on it ends in SIGNOFF PASS: rtl, DRC, LVS with metal traced
 to pins, equivalence, crossings, the testbench on the final netlist,
 power, IR drop, electrical rules, clocks, parasitics, routing, and setup
 and hold in every mode and corner. Both fast clocks meet 350 ps of
-insertion (324.9 and 302.0 ps) and 80 ps of register skew (67.9 and
-61.4 ps), and the insertion from scan_clk in shift meets 350 ps too
-(313.6 and 326.2 ps). The clk_est gates lie within 23.9 ps against the
+insertion (324.3 and 302.1 ps) and 80 ps of register skew (67.5 and
+62.6 ps), and the insertion from scan_clk in shift meets 350 ps too
+(313.5 and 326.4 ps). The clk_est gates lie within 22.8 ps against the
 level budget's 30.8. The OCC pulse simulation passes with routed delays at
 SS and FF, the netlist check of the OCC clocking passes, and the shift
 simulation flushes a pattern through all 16 chains of the final netlist.
 
 Open, with its figure in `signoff/pending`, so that `make own-checks` and
-`make signoff` fail: the skew up to the clk_smp clock gates is 38.4 ps
-against 30.8, and the skew up to the leaf buffers is 64.3 and 65.5 ps
-against 55.4. The pads equalise the registers, and a heavy leaf below a
-clock gate takes longer to reach its registers than a light one below a
-register tap, so the leaves of the two kinds part by that difference
-(`runs/route7.rst`). Hold at FF in shift is met by 0.009 ps only. The
+`make signoff` fail: the skew up to the clk_smp clock gates is 37.8 ps
+against 30.8, and the skew up to the leaf buffers is 63.4 and 66.9 ps
+against 55.4. The pads below the trunk are set on placement estimates, and
+on the routed wires the registers of clk_est spread by 41 ps where the tree
+stage estimated 24, so the leaf buffers part by as much
+(`runs/route8.rst`). Hold at FF is met by 1.93 ps in shift and 3.66 ps in
+capture, on paths from input ports whose buffers are RVT already. The
 trunk's nets are on a 96 nm rule, since double width is illegal on ASAP7's
 M6 and M7, and sign-off's extraction gives no credit for the width.
 
