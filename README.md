@@ -102,8 +102,10 @@ background, runs `signoff run signoff/wrangel_tlc.toml --only
 lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
 placed database and the floorplan check. The supply check on the floorplan
 runs beside global placement (`scripts/check_grid_odb.tcl`), and the bench at
-a lower priority than the flow. CI is aimed at 20 minutes. On landing at
-commit fa899a4 (the flow of `route7`) it passed in 11.7 minutes. At commit
+a lower priority than the flow. CI is aimed at 20 minutes. At commit
+4c7d8bc (the flow of `route8`), in a clean clone with an empty HOME and
+nothing beside it, it passed in 9.7 minutes. On landing at commit fa899a4
+(the flow of `route7`) it passed in 11.7 minutes. At commit
 abe5a34 (the flow of `route6`), in a clean clone with an empty HOME and
 nothing beside it, it passed in 12.7 minutes, the flow through global
 placement 10.1 of them. At commit 924fc5e, in the same way, it took 10.2
