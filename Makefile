@@ -198,9 +198,10 @@ $(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/hold_vt.odb
 	ln -f $(RESULTS)/6_final.gds $(OUT)/final.gds
 
 # Whole run and sign-off: the command, then the project's own scripts for what it does not measure.
-# Both run whatever the other gives; the target fails unless both pass.
+# Both run whatever the other gives; the target fails unless both pass. The command's figures renew
+# runs/signoff.csv (--record).
 signoff: final
-	status=0; signoff run signoff/$(DESIGN).toml || status=$$?; \
+	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) --record || status=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
 	  echo "signoff: command exit $$status, own scripts exit $$own"; test $$status -eq 0 -a $$own -eq 0
 

@@ -87,3 +87,9 @@ max = 2000
 [[goal]]
 figure = "bench_fifo_overflows"
 max = 0
+
+# Outline at RTL freeze: 56% utilization of 22,056 um2 of routed cells, taps and SRAMs,
+# a 1.5:1 core with the long edge west, and a die edge of about 2 um by 3 um around it
+[[goal]]
+figure = "die_area_um2"
+max = 41400
