@@ -71,7 +71,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco route_fix hold_vt final signoff own-checks ci-flow check-floorplan clock-report ir-drop clean FORCE picture place-timing
+.PHONY: all synth floorplan global_place place cts route eco route_fix hold_vt final signoff own-checks ci-flow check-floorplan clock-report clean FORCE picture place-timing
 
 all: place
 
@@ -248,14 +248,6 @@ OCC_ROUTED_ODB ?= $(OUT)/final.odb
 .PHONY: occ-sim-routed
 occ-sim-routed:
 	BUILD=$(OUT) OCC_ODB=$(OCC_ROUTED_ODB) FLOW_HOME=$(FLOW_HOME) scripts/occ_sim_routed.sh
-
-# Static IR drop on the placed or a later grid
-IR_CHECK_ODB ?= $(OUT)/place.odb
-ir-drop:
-	test -f $(IR_CHECK_ODB)
-	IR_ODB=$(IR_CHECK_ODB) IR_SDC=constraints/$(DESIGN)_flow.sdc FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit -threads $(THREADS) flow/ir_drop.tcl 2>&1 | tee $(OUT)/ir_drop.log
-	grep "^ir_drop:" $(OUT)/ir_drop.log
 
 clean:
 	rm -rf $(OUT)

@@ -54,6 +54,14 @@ committed.
      - A placed database with a third of the cells swapped to SLVT and the
        core narrowed by 20 um
      - 16 FAIL lines in capture mode, exit 1
+   * - ``scripts/clock_report.tcl``, judging the specification's targets
+       and utilization as a floor
+     - The final database of ``route8``, whose core is larger than the
+       outline at 56%; not a made-up input
+     - ``FAIL utilization, cells, taps and macros over the core 54.9 %
+       (floor 56.0)`` in func mode, exit 1, with insertion and register
+       skew passing and the level figures printed against their
+       allocations
    * - ``make own-checks``
      - The final database of ``route4wh``, whose clock report misses the
        insertion and level-skew limits; not a made-up input

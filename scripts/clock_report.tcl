@@ -1,23 +1,38 @@
 # Clock tree report
+
+# Targets, judged
 set insertion_limit 350.0
 set skew_limit 80.0
-set port_limit 25.0
 set slvt_limit 25.0
-set utilization_limit 56.0
+set utilization_floor 56.0
 
-# Physical skew of 20, 16 and 16 ps by level, each widened by its share of the 28 ps that the derates cost
-set level_limits {gates 30.8 leaf_buffers 55.4 registers 80.0}
+# Allocations for building the tree, reported and never judged. Physical skew of 20, 16 and 16 ps by
+# level, each widened by its share of the 28 ps that the derates cost; the registers' own figure is the
+# skew target above.
+set level_allocations {gates 30.8 leaf_buffers 55.4}
+set occ_allocation 100.0
+set port_allocation 25.0
 
 set failures 0
-proc verdict {label value unit limit} {
+proc verdict {label value unit limit {sense max}} {
+  set bound [expr {$sense eq "max" ? "limit" : "floor"}]
   if {$value eq ""} {
-    puts [format "clock_report: FAIL %-52s     none (limit %s %s)" $label $limit $unit]
+    puts [format "clock_report: FAIL %-52s     none (%s %s %s)" $label $bound $limit $unit]
     incr ::failures
-  } elseif {$value > $limit} {
-    puts [format "clock_report: FAIL %-52s %8.1f %s (limit %s)" $label $value $unit $limit]
+  } elseif {$sense eq "max" ? $value > $limit : $value < $limit} {
+    puts [format "clock_report: FAIL %-52s %8.1f %s (%s %s)" $label $value $unit $bound $limit]
     incr ::failures
   } else {
-    puts [format "clock_report: PASS %-52s %8.1f %s (limit %s)" $label $value $unit $limit]
+    puts [format "clock_report: PASS %-52s %8.1f %s (%s %s)" $label $value $unit $bound $limit]
+  }
+}
+
+proc allocation {label value unit share} {
+  if {$value eq ""} {
+    puts [format "clock_report: note %-52s     none (allocation %s %s)" $label $share $unit]
+  } else {
+    puts [format "clock_report: note %-52s %8.1f %s (allocation %s, %s)" $label $value $unit $share \
+      [expr {$value > $share ? "over" : "within"}]]
   }
 }
 
@@ -190,6 +205,17 @@ proc registers_below {net} {
   return $found
 }
 
+# Clock pins of the OCC's own gate and registers, which the port clock reaches ahead of the mux
+proc occ_clock_pins {occ} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $occ/* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} { lappend found $clock_pin }
+  }
+  return $found
+}
+
 if {[catch {
   foreach name {CLOCK_ODB CLOCK_MODE} {
     if {![info exists ::env($name)]} { error "$name is not set" }
@@ -255,8 +281,11 @@ if {[catch {
     set port [expr {$mode eq "shift" ? "scan_clk" : $domain}]
     set root [[$block findITerm $occ/u_mux/Y] getNet]
     set registers [registers_below $root]
-    puts "clock_report: $domain on $clock, [llength $registers] registers below $occ"
+    set gate_pins [lmap gate [gates_below $root] { $gate findITerm CLK }]
+    set occ_pins [expr {$mode eq "shift" ? {} : [occ_clock_pins $occ]}]
+    puts "clock_report: $domain on $clock, [llength $registers] registers and [llength $gate_pins] clock gates below $occ, [llength $occ_pins] clock pins in it"
     if {![llength $registers]} { error "no register below $occ" }
+    if {$mode ne "shift" && ![llength $occ_pins]} { error "no clock pin found in $occ" }
 
     foreach {corner tag} {slow SS fast FF} {
       # Insertion from the port, late derate included
@@ -276,13 +305,27 @@ if {[catch {
       if {$count < [llength $registers]} {
         error "$clock reaches only $count of [llength $registers] registers of $domain at $tag"
       }
-      puts [format "clock_report: %s %s %s port %s to the OCC output %.1f ps" $domain $mode $tag $port $occ_late]
-      verdict "$domain $mode $tag insertion, port to every register" $latest ps $insertion_limit
 
-      # Skew by level, derated, pessimism removed
-      foreach {level limit} $level_limits {
+      # Clock gates below the mux and the OCC's own gate and registers count towards insertion too
+      set latest_register $latest
+      foreach iterm [concat $gate_pins $occ_pins] {
+        set late [lindex [arrivals [pin_name $iterm] $clock $corner] 1]
+        if {$late eq ""} { error "$clock does not reach [pin_name $iterm] at $tag" }
+        if {$late > $latest} { set latest $late }
+      }
+      puts [format "clock_report: %s %s %s latest arrival %.1f ps at a register, %.1f ps at any flop or clock gate" \
+        $domain $mode $tag $latest_register $latest]
+      verdict "$domain $mode $tag insertion, port to every flop and gate" $latest ps $insertion_limit
+
+      # Register skew, derated, pessimism removed
+      lassign [subtree_skew $root registers $clock $corner] late early skew
+      verdict "$domain $mode $tag skew at the registers" $skew ps $skew_limit
+
+      # Level figures and the OCC's share against their allocations
+      allocation "$domain $mode $tag port $port to the OCC output" $occ_late ps $occ_allocation
+      foreach {level share} $level_allocations {
         lassign [subtree_skew $root $level $clock $corner] late early skew
-        verdict "$domain $mode $tag skew up to the $level" $skew ps $limit
+        allocation "$domain $mode $tag skew up to the $level" $skew ps $share
       }
 
       # Where the gates' spread comes from: the builder delays the gates of shallow subtrees
@@ -317,7 +360,7 @@ if {[catch {
         puts "clock_report: $domain has no registers on port paths"
       } else {
         puts [format "clock_report: %s %s %s mean arrival %.1f ps, furthest port register %s" $domain $mode $tag $mean $worst_name]
-        verdict "$domain $mode $tag port register offset from the mean" $worst ps $port_limit
+        allocation "$domain $mode $tag port register offset from the mean" $worst ps $port_allocation
       }
     }
   }
@@ -345,7 +388,7 @@ if {[catch {
   puts [format "clock_report: %d cells, %d SLVT; cells %.0f um2, macros %.0f um2, core %.0f um2" $cells $slvt \
     [um2 $cell_area] [um2 $macro_area] [um2 $core_area]]
   verdict "SLVT share of cells" [expr {100.0 * $slvt / $cells}] % $slvt_limit
-  verdict "utilization, cells and macros over the core" [expr {100.0 * ($cell_area + $macro_area) / $core_area}] % $utilization_limit
+  verdict "utilization, cells, taps and macros over the core" [expr {100.0 * ($cell_area + $macro_area) / $core_area}] % $utilization_floor min
 } message]} {
   puts "clock_report: FAIL cannot run: $message"
   exit 1

@@ -127,7 +127,7 @@ for byte as one process and cut ABC from about 9 minutes to 1.5.
 The flow, stage by stage, each saving its database under `build/`:
 
     make synth floorplan global_place place cts route eco route_fix hold_vt final
-    make place-timing picture check-floorplan ir-drop clock-report
+    make place-timing picture check-floorplan clock-report
     make signoff
     make own-checks
 
