@@ -1,5 +1,5 @@
-Clocks, resets, modes and floorplan
-===================================
+Clocks, resets and modes
+========================
 
 Wrangel-TLC has two fast clocks, each reaching its registers through its
 own on-chip clock controller (OCC), an APB clock and a scan clock. All four
@@ -137,68 +137,6 @@ active, and both resume only when both are clear.
 
 After its reset ends, each fast domain asks for the current shadow
 configuration, so that it resumes with what software last wrote.
-
-Floorplan
----------
-
-The core is sized from the areas of the first synthesis of the whole block,
-because the specification's estimate of the cell area proved 1.7 times too small. At eight MAC lanes
-that netlist had 16,300 um2 of cells and 3,765 um2 of SRAMs. Six lanes
-(about 650 um2 each) leave 15,000 um2 of cells, scan adds about 1,250 um2 and
-the tree and repair about 10%, which gives some 17,900 um2 of cells. With the
-SRAMs at 56% utilisation this needs 38,700 um2, so the first core was 162 um
-by 243 um. The routed design of run ``route3`` had 18,525 um2 of cells and
-taps and 3,765 um2 of SRAMs, 56.6% of that core, so the core is now
-163.62 um by 245.43 um (3,030 sites by 909 rows), which the same areas fill
-to 55.5%. It is a 1.5:1 rectangle with the long edge west, and the die is
-167.62 um by 251.43 um. Places below are in um from the core's south-west
-corner, as they were laid out on the first core; the flow places the SRAMs
-against the edges of the present one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Place
-     - Density
-   * - Transmit history A and B
-     - x 0 to 17, y 201 to 243 and 159 to 201, pins facing east
-     -
-   * - Sample path
-     - x 0 to 64 around the history SRAMs, filters and mixers beside the rx
-       pins, canceller beside rx_out
-     - 55%
-   * - FIFO
-     - north edge, x 64 to 73, pins facing the sample path
-     -
-   * - MAC lanes, pre-products, hold register, window unit
-     - x 64 to 134, y 77 to 243
-     - 60%
-   * - LDL solver, handshake
-     - x 64 to 134, y 19 to 77, beside the workspace SRAM
-     - 45%
-   * - Ring A, ring B, window sums, workspace
-     - east edge, x 145 to 162, stacked from the north down to y 59, pins
-       facing west
-     -
-   * - Registers
-     - x 39 to 116, y 0 to 19, under the APB pins
-     - 51%
-   * - OCC B, OCC A
-     - at the centroid of each domain's registers
-     -
-
-Each macro sits against the core edge with a halo and a channel of at least
-5 um along its pin edge, room for about five hold buffers an input, with a
-soft blockage in the channel. No region may exceed 65% density after global
-placement. Signals route on M1 to M7. The power grid has rails on M1 and M2,
-straps on M5 that tie the SRAMs' M4 pins, and a mesh on M8 and M9.
-
-Stacked SRAMs keep 0.096 um, two M4 tracks, between them. The lowest
-read-data pin lies 0.048 um above a macro's edge, and the neighbour's M4
-obstruction counts as wide metal, which needs 0.072 um of space. The via
-stacks from M5 to the M8 straps have eight rows of cuts, which keeps their
-M6 pads at 0.6 um, under the 640 nm maximum width of M6.
 
 Clock trees
 -----------

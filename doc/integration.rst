@@ -1,27 +1,143 @@
 Integration notes
 =================
 
-Wrangel-TLC is placed four times in the modem, once for each receive chain.
-Each copy is one flat hard block, ``wrangel_tlc``, with its own clocks,
-resets and APB port. This note gives what the modem top needs around it.
+The modem places four copies of ``wrangel_tlc``, one in each receive chain.
+Each copy is a flat hard block with its own clock ports, resets, APB slave,
+interrupt and 16 scan chains. The receive stream enters and leaves on the
+west edge, where the RX DFE of the same chain abuts, and the transmit
+reference comes in on the north edge from the TX DFE across the modem.
+Registers, test ports and pclk are on the south edge.
+
+Figures marked with run ``route8`` come from that run's routed design and
+sign-off, on a larger outline than the flow now sets.
 
 Placement and pins
 ------------------
 
-The block is a 1.5:1 rectangle with the long edge west. The receive stream
-in and out, clk_smp and rst_smp_n are on the west edge, where the RX DFE
-abuts. The transmit reference, clk_est and rst_est_n are on the north edge.
-APB, irq, pclk, presetn, scan_clk, test_mode, scan_en and the scan ports
-are on the south edge. Signals use M1 to M7 inside the block; the supply
-mesh is on M8 and M9 and is fed from the modem's bumps on a 50 um pitch.
+The outline is a 1.5:1 rectangle with the long edge west. The flow sets a
+die of 165.456 um by 248.13 um around a core of 161.46 um by 242.19 um. The
+die of run ``route8`` was 167.62 um by 251.43 um. The LEF abstract of the run
+that you take is the reference for every pin and obstruction.
 
-Timing at the boundary
-----------------------
+Signal pins lie on the die edge, on M4 on the west edge and on M5 on the
+north and south edges, each on a routing track. The east edge has no pins.
+Each group is spread evenly over its span, given in um along the edge from
+the south-west corner, and buses run in bit order with bit 0 nearest that
+corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - West
+     - M4
+     - rx_in_tdata[31:0], rx_in_tvalid
+     - 10 to 51
+   * - West
+     - M4
+     - clk_smp, rst_smp_n
+     - 54 to 64
+   * - West
+     - M4
+     - rx_out_tdata[31:0], rx_out_tvalid
+     - 67 to 123
+   * - North
+     - M5
+     - tx_ref_tdata[31:0], tx_ref_tvalid
+     - 28 to 64
+   * - North
+     - M5
+     - clk_est, rst_est_n
+     - 95 to 100
+   * - South
+     - M5
+     - test_mode, scan_en, scan_in[15:0]
+     - 10 to 36
+   * - South
+     - M5
+     - psel, penable, pwrite, paddr[11:0]
+     - 39 to 59
+   * - South
+     - M5
+     - pclk, presetn
+     - 62 to 67
+   * - South
+     - M5
+     - pwdata[31:0], prdata[31:0], pready, pslverr, irq
+     - 69 to 118
+   * - South
+     - M5
+     - scan_clk
+     - 118.5 to 120.5
+   * - South
+     - M5
+     - scan_out[15:0]
+     - 121 to 159
+
+The RX DFE abuts the west edge and must bring its stream pins to the same
+places on M4. The block uses M1 to M7 for signals and M8 and M9 for its
+supply mesh, so keep modem signals off the block. The supply pins are the M9 straps, VDD and VSS alternating,
+1.6 um wide on an 8 um pitch for each net, over the full height of the
+core. The modem's bumps, on a 50 um pitch, feed them from above.
+
+Clocks
+------
+
+In functional operation every clock port takes a free-running clock at its
+functional period. The block divides no clock and takes no clock enable,
+and clk_smp is the RF synthesizer divider's output itself. The four clocks are asynchronous to
+each other in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Source
+     - Port to the latest register, SS / FF (run ``route8``)
+     - Mean arrival at the registers, SS / FF (run ``route8``)
+   * - clk_est
+     - 888.889 ps
+     - DSP PLL
+     - 324.3 / 213.8 ps
+     - 285.9 / 189.8 ps
+   * - clk_smp
+     - 1017.253 ps
+     - RF synthesizer divider
+     - 302.1 / 203.6 ps
+     - 265.9 / 176.3 ps
+   * - pclk
+     - 5 ns
+     - modem
+     -
+     - 151.9 / 96.1 ps
+   * - scan_clk
+     - 10 ns
+     - test controller
+     - in shift, 313.5 / 207.0 ps through OCC A and 326.4 / 222.3 ps
+       through OCC B
+     - 279.1 / 186.0 ps in shift, 283.2 / 180.4 ps on the pclk tree in
+       capture
+
+The figures are on sign-off's parasitics with the 5% derate. The
+specification allows 350 ps from each fast port to every register at SS,
+OCC included. Of the insertion, the port buffer, the OCC gate and its mux
+take 89.1 ps on clk_est and 80.3 ps on clk_smp at SS (run ``route8``). In
+capture the fast trees have the insertion of func.
+
+The port budgets count from the mean arrival at the block's registers, not
+from the clock pin. A register outside the block that exchanges data with
+the stream ports should therefore take clk_smp at the block's clk_smp pin
+arrival plus the mean arrival of the table. For the RX DFE and the TX DFE
+this is 265.9 ps at SS and 176.3 ps at FF (run ``route8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
      - Clock
      - Budget outside the block
    * - rx_in_tdata, rx_in_tvalid
@@ -35,48 +151,385 @@ Timing at the boundary
      - 560 ps input delay
    * - APB and irq
      - pclk
-     - 2.5 ns
-   * - Scan ports and scan_en
+     - 2.5 ns input and output delay
+   * - scan_in, scan_out, scan_en
      - scan_clk
-     - 2.5 ns
+     - 2.5 ns input and output delay
+   * - rst_smp_n, rst_est_n, presetn
+     - none
+     - one period of the domain's clock, no hold check
 
-Delays count from the mean clock arrival at the block's registers. Inputs
-are characterised with a BUFx2_ASAP7_75t_R driver and outputs with a 4 fF
-load. The streams have no backpressure, so a sample that comes less than
-four clk_smp cycles after the previous one is dropped and counted.
+Inputs are characterised with a BUFx2_ASAP7_75t_R driver and outputs with a
+4 fF load. Every output comes from a flip-flop, and no port reaches another
+port through logic.
+
+Crossings
+~~~~~~~~~
+
+The block constrains and checks its own crossings, and no port on one
+clock reaches a port on another through it, so you can treat the four
+clocks as asynchronous at the top. Do not time these as synchronous paths:
+
+- the three reset ports, which are asserted asynchronously and released
+  through a synchronizer inside the block
+- test_mode, which is static in each mode
+- scan_en into the OCCs, where a synchronizer on each fast clock takes it,
+  since scan_en is timed against scan_clk only
+- scan_in outside shift, which no flop takes then
+- irq into an interrupt controller on another clock, which needs a
+  synchronizer at the top
 
 Resets
 ------
 
-The three resets are asynchronous, active low, and may be asserted and
-released in any order. Each is synchronised inside the block. What a reset
-of one domain alone does is given in the clocking document. No port accepts
-a transfer while the logic behind it is in reset.
+Each domain has its own active-low reset (rst_smp_n, rst_est_n, presetn),
+asserted at once and released through two flops of the domain's clock. The
+other flops reset synchronously, so a domain's clock must run for its reset
+to take effect. Any pulse width is enough while it runs, and the three
+resets may be asserted and released in any order. The Wrangel-TLC interface
+description, section Resets, gives what follows a reset in full. At the
+ports, a reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At the ports
+   * - rst_smp_n
+     - rx_in and tx_ref are ignored, and rx_out_tvalid is low with
+       rx_out_tdata zero. After the reset rx_out carries the delayed input
+       without cancellation until the estimator delivers a new set. APB
+       commands to the sample path complete with PSLVERR while its reset
+       flag is set.
+   * - rst_est_n
+     - The streams keep flowing with the active coefficient set. APB
+       commands to the estimator complete with PSLVERR while its reset flag
+       is set.
+   * - presetn
+     - The APB slave holds pready low, irq falls and every register returns
+       to its reset value. The streams keep flowing with the live
+       configuration and coefficient set.
+
+Registers and interrupt
+-----------------------
+
+Each instance decodes paddr[11:0] in full, so give each one a 4 KB window.
+The register map, the commands and their wait states are in the Wrangel-TLC
+interface description, section Registers. A command to a fast domain is
+held with wait states until that domain answers, so the APB interconnect
+must accept pready low. irq is an active-high level on pclk.
+
+Power and supply
+----------------
+
+Power was analysed at TT and 0.7 V in func mode, with the switching activity
+of the testbench's sustained workload run (run ``route8``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at the workload, TT (run ``route8``)
+     - One instance
+     - Four instances
+   * - Total
+     - 97.0 mW
+     - 388.1 mW
+   * - Clock trees
+     - 20.0 mW
+     - 80.1 mW
+   * - SRAMs (estimate)
+     - 35.9 mW
+     - 143.8 mW
+   * - Leakage
+     - 1.4 mW
+     - 5.7 mW
+
+One instance draws about 139 mA at 0.7 V (run ``route8``). The
+specification allows 3% of static IR drop per rail, counted from the bump
+to the cell. Sign-off holds the block's M9 straps at the supply and
+measures the drop below them, so the drops of the block and of the modem's
+grid add, and the grid from the bumps down to the block's M9 straps may use
+only the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block, below its M9 straps (run ``route8``)
+     - Left for the modem's grid (run ``route8``)
+   * - VDD
+     - 3% (21.0 mV)
+     - 2.34% (16.38 mV)
+     - 0.66% (4.62 mV)
+   * - VSS
+     - 3% (21.0 mV)
+     - 1.98% (13.85 mV)
+     - 1.02% (7.15 mV)
+
+The worst drop on both rails lies at the estimator FIFO's SRAM, near the
+north edge (run ``route8``). The remaining share must hold at each
+instance's straps with all four instances at the workload.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs have only typical Liberty views. Timing through them carries a
+10% derate each way, so every slack on an SRAM path is an estimate, and
+the worst setup path of sign-off, the solver's workspace read at +14.65 ps
+at SS (run ``route8``), is one of them. The SRAMs' power, and with it the
+total power and the IR drop above, rest on the same views. The kit has no
+LVS deck, so sign-off checks the layout against the netlist by tracing
+metal to the pins (opens, shorts and pin labels), not by extracting
+devices. The SRAMs have no layout of their own in the kit and are empty
+cells in the GDS. Two of the SRAM kinds (fakeregfile_64x64 and
+fakeram7_128x64) are simulated with the project's own behavioural models
+written from their LEF pins.
 
 OCC programming
 ---------------
 
-In functional operation test_mode and scan_en are low, and the fast clocks
-pass through the OCCs unchanged. For scan test:
+Each fast clock reaches its registers through its own on-chip clock
+controller, OCC A (``u_occ_est``) for clk_est and OCC B (``u_occ_smp``) for
+clk_smp. An OCC holds a latch-based clock gate on the fast clock, a mux that
+selects scan_clk while test_mode and scan_en are both high, and six flops
+on the raw fast clock: a two-flop synchronizer for scan_en, a three-flop
+delay line behind it and the pulse enable. Its gate opens whenever
+test_mode is low. In test mode it opens only for the two pulses of a
+capture. The pclk tree has a plain mux that selects scan_clk whenever
+test_mode is high. Both OCCs take the same test_mode and scan_en, and there
+is no enable for one domain alone.
 
-1. Raise test_mode and scan_en, and shift on scan_clk (at most 100 MHz).
-   All 16 chains shift together.
-2. Stop scan_clk low, then lower scan_en.
-3. Wait at least 9 ns with clk_est and clk_smp running. Each OCC waits two
-   cycles of its own clock and then passes exactly two pulses at the
-   functional period.
-4. Give one scan_clk pulse with scan_en still low, so that the pclk domain
-   captures.
-5. Raise scan_en with scan_clk low, and shift the response out.
+.. list-table::
+   :header-rows: 1
 
-scan_clk must stay low whenever scan_en changes and during steps 2 and 3,
-so that no clock mux switches on a live edge. A chain of SDFH flops may
-invert; the chain report gives each chain's parity.
+   * - Mode
+     - test_mode
+     - scan_en
+     - clk_est and clk_smp trees
+     - pclk tree
+   * - func
+     - 0
+     - 0
+     - their own clocks
+     - pclk
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - two pulses of their own clocks after scan_en falls
+     - scan_clk
 
-Views
------
+Entering test mode
+~~~~~~~~~~~~~~~~~~
 
-The hand-off views are the GDS, the LEF abstract, Liberty at SS, TT and FF,
-the scan-inserted netlist, the SPEF of each corner and the SDC of each mode
-(func, shift, capture). They are built by ``make`` into ``build/`` once the
-layout is routed.
+1. Hold scan_en and scan_clk low, with rst_smp_n, rst_est_n and presetn
+   high.
+2. Raise test_mode in a low phase of pclk. Each OCC gate closes through its
+   latch, and the pclk tree moves to scan_clk while both of its clocks are
+   low. The OCC simulation raises test_mode 100 ps after
+   a falling edge of pclk.
+3. After at least one cycle of each fast clock, raise scan_en. The OCC
+   muxes move to scan_clk while both of their inputs are low. The OCC
+   simulation allows 5 ns.
+
+Raise test_mode before scan_en. With scan_en high first, every functional
+clock gate opens and the scan flops shift while the fast clocks still run,
+and test_mode would then switch the OCC muxes away from a live clock. Note
+that test_mode is asynchronous to the fast clocks, so a change close to a
+rising edge can shorten that one pulse of the fast clock. No state depends
+on it, because the shift then loads every scan flop, and on the way out
+the domains are held in reset.
+
+Shift
+~~~~~
+
+Shift all 16 chains together on scan_clk at up to 100 MHz. The chains hold
+11 x 1,076 flops on clk_est, 4 x 1,074 to 1,075 on clk_smp and one of 701 on
+pclk (run ``route8``), so a load takes 1,076 cycles. The shift simulation of
+run ``route8`` flushed a pattern through all 16 chains of the final
+netlist. The flops are SDFH cells, which have only an inverted output, so a
+chain may invert. Two of the 16 chains invert in run ``route8``, so take each
+chain's parity from the netlist that you receive.
+
+The fast clocks reach only the OCCs' own flops during shift, so they may run
+or stop. Change scan_en only while scan_clk is low and at least 7.5 ns
+before the next scan_clk rising edge. The block is built for scan_en
+arriving at most 2.5 ns after a scan_clk edge on a 10 ns period.
+
+Capture
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Rule
+   * - 1
+     - Run each fast clock with scan_en high
+     - at least 6 cycles before step 2, so that the synchronizer and the
+       delay line hold the high level
+   * - 2
+     - Stop scan_clk low and lower scan_en
+     - scan_clk low since its last falling edge
+   * - 3
+     - Keep clk_est and clk_smp running at their functional periods
+     - at least 8 cycles of clk_smp (8.14 ns), in which each OCC gives
+       exactly two pulses
+   * - 4
+     - Give one scan_clk pulse, with scan_en still low
+     - the pclk domain captures
+   * - 5
+     - Raise scan_en with scan_clk low
+     - at least 7.5 ns before the next scan_clk rising edge
+
+When scan_en falls, the synchronizer passes it on the second rising edge of
+the raw fast clock, and the delay line then opens the gate for the fifth and
+sixth rising edges after the fall. If the synchronizer's first flop resolves
+late, both pulses move one edge later. The two pulses are therefore
+consecutive cycles of the fast clock, one functional period apart, and the
+first comes at least four periods after scan_en falls (3.56 ns on clk_est),
+which gives scan_en that long to settle at the scan flops. The gate closes
+during the low phase after the second pulse, and by the eighth edge the
+OCC's flops are steady. Both fast clocks must be at their functional periods
+in this window, because the pulses are cycles of the clock itself.
+
+scan_en must therefore stay low for at least 8 cycles of clk_smp and the
+high phase of the scan_clk pulse, about 13.1 ns at 100 MHz. scan_clk must be
+low when scan_en rises, because the OCC muxes would otherwise pass a rising
+edge to the fast trees. The OCC simulation keeps scan_en low for 19 ns
+(9 ns, then a 10 ns scan_clk cycle).
+
+In capture the pclk domain runs on scan_clk through the test mux and
+captures on the single pulse of step 4, at scan_clk's period and not at
+speed. Without that pulse it sees no edge with scan_en low and shifts out
+what was shifted in. The APB ports are timed against scan_clk in capture.
+
+The two fast domains pulse asynchronously to each other, each with one edge
+of uncertainty, so a register that takes data from the other fast domain
+may capture either value when both domains capture in the same cycle. Mask
+those endpoints in such patterns, or capture one fast domain at a time.
+Crossings to and from the pclk domain capture deterministic values, because
+the scan_clk pulse comes after both pairs of fast pulses.
+
+Capturing one fast domain
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There is no per-domain enable, so hold the other fast clock low from before
+scan_en falls until scan_en is high again. That OCC's synchronizer then
+sees no change, its gate stays closed and its domain gets no edge. Its
+registers keep their shifted-in values and launch nothing, and the crossing
+endpoints of the capturing domain see stable data. Restart the held clock
+only while scan_en is high, and give it the 6 cycles of step 1 before the
+next capture in which it takes part. If it restarts while scan_en is still
+low, its OCC sees the old fall late and gives its two pulses then, outside
+the pattern. To capture the pclk domain alone, hold both fast clocks low and
+give only the scan_clk pulse. The OCC simulation runs both fast clocks
+throughout, so the held-clock case is read from the RTL and was not
+simulated.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+test_mode bypasses the three reset synchronizers, so each reset port drives
+its domain's reset directly and sets the reset status catches of the other
+two domains at once. The registers reset synchronously, so a low port does
+not disturb the chains in shift, but hold all three ports high during shift
+unless the pattern tests a reset. A pattern may hold a port low through a
+capture. Change a reset port only in shift, with scan_clk low and at least
+three scan_clk cycles before scan_en falls (one for the status catch, two
+for its synchronizer), and hold it through the capture, because the
+constraints give it one period of its domain and no hold check. The reset
+synchronizers, the status catches and the OCCs' flops are the only flops
+outside the chains. In test mode presetn has no release delay, and an APB
+access right after it rises is served without wait states.
+
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+The state after a test is not a functional state, so every domain must be
+reset on the way out.
+
+1. Assert rst_smp_n, rst_est_n and presetn.
+2. Lower test_mode with scan_clk low and in a low phase of pclk, then
+   lower scan_en.
+   Each OCC gate opens through its latch, and the muxes return to the
+   functional clocks while their inputs are low. The OCC simulation lowers
+   scan_en 5 ns after test_mode.
+3. Release the resets with all clocks running. The synchronizers hold each
+   domain in reset for two more edges of its clock.
+
+Software then writes the configuration again, since presetn has cleared it.
+
+OCC simulation
+~~~~~~~~~~~~~~
+
+The OCC testbench drives both OCCs and the pclk mux with 50% duty-cycle
+clocks. It checks that the functional clocks pass unchanged before and
+after test mode, and in between it runs 100 captures with four shift pulses
+each, a 9 ns wait and one scan_clk pulse, with scan_en falling at 20 phases
+of each fast clock. It checks every
+edge count, the spacing of the two pulses (one period within 1 ps) and the
+narrowest high and low phase of every output against 45% of its period. The
+routed version takes the OCCs, the pclk mux and the 16 buffers in front of
+them from the final database with their SDF at SS and FF, and its delays
+agree with static timing within 1 ps. Both ran in ``make own-checks`` of run
+``route8`` at commit f63b791.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation (run ``route8``)
+     - Captures with two pulses, clk_est / clk_smp
+     - clk_est, narrowest high / low
+     - clk_smp, narrowest high / low
+     - Result
+   * - RTL, no delays
+     - 100 / 100
+     - 444.4 ps (50.0%) / 444.4 ps (50.0%)
+     - 508.6 ps (50.0%) / 508.6 ps (50.0%)
+     - PASS
+   * - Routed, SS
+     - 100 / 100
+     - 453.0 ps (51.0%) / 435.9 ps (49.0%)
+     - 515.8 ps (50.7%) / 501.4 ps (49.3%)
+     - PASS
+   * - Routed, FF
+     - 100 / 100
+     - 447.9 ps (50.4%) / 441.0 ps (49.6%)
+     - 510.8 ps (50.2%) / 506.4 ps (49.8%)
+     - PASS
+
+No capture gave zero, one or three pulses, and the pclk tree's narrowest
+phase was 2,494.2 ps (49.9%) at SS (run ``route8``). The netlist check of
+the same run found every flop, clock gate and SRAM clock pin of each fast
+domain behind its own OCC and both OCC gates' test enables tied low.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database of one run, and
+they belong together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed and filled layout, with the SRAMs as empty cells
+   * - LEF
+     - the abstract for placement and routing in the modem
+   * - Liberty
+     - timing models at SS and FF for func and for capture
+   * - Netlist
+     - the scan-inserted netlist, with a table of the 16 scan chains
+   * - SPEF
+     - parasitics at SS and FF
+   * - SDC
+     - the block's constraints for func, shift and capture

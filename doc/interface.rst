@@ -5,9 +5,9 @@ Wrangel-TLC sits between the receive DFE and the modem's receive chain. It
 takes the receive and transmit reference streams on clk_smp, returns the
 cancelled receive stream on the same clock, and is set up and observed over
 APB3 on pclk. The estimator runs on clk_est and is seen from outside only
-through the registers and the interrupt. This document gives everything
-that is visible at the ports and registers. The function of the sample path
-and the estimator is given in the specification.
+through the registers and the interrupt. The function behind the ports is
+given in the Wrangel-TLC specification, and the test sequence in the
+integration notes, section OCC programming.
 
 Ports
 -----
@@ -142,22 +142,33 @@ Ports
      - pclk
      - Interrupt, active high level
 
-All samples are two's complement. The streams have no tready. A receive
-sample that comes less than four clk_smp cycles after the previous one is
-dropped and counted, and rx_out gives one output for every accepted input
-sample. While the sample path is in reset, rx_in and tx_ref are ignored and
+Streams
+~~~~~~~
+
+Samples are two's complement, with I in [15:0] and Q in [31:16]. The
+streams have no tready. A receive sample is accepted if it comes at least
+four clk_smp cycles after the previous accepted sample, and is otherwise
+dropped and counted. rx_out gives exactly one output for every accepted
+input sample, and rx_out_tdata is zero whenever rx_out_tvalid is low. The
+slot that each rx_in and tx_ref sample joins, and the latency to rx_out,
+are given in the specification, sections Slots and samples and Pipeline
+timing. While the sample path is in reset, rx_in and tx_ref are ignored and
 rx_out_tvalid is low.
 
-Every output is driven from a flip-flop. prdata, pready and pslverr are only
-meaningful in the access phase.
+Every output is driven from a flip-flop. prdata, pready and pslverr are
+meaningful only in the access phase.
 
 Resets
 ------
 
-Each of rst_smp_n, rst_est_n and presetn resets its own clock domain. A
-reset is asserted in its domain as soon as the port falls, and it is
-released on the second rising edge of the domain's clock after the port
-rises. With test_mode high the port drives the domain's reset directly.
+Each of rst_smp_n, rst_est_n and presetn resets its own clock domain. The
+domain's reset is asserted as soon as the port falls and released on the
+second rising edge of the domain's clock after the port rises. Registers
+other than the synchronizers reset on a rising edge of their clock, so the
+domain's clock must run for a reset to take effect, and outputs take their
+reset values on the first edge after the port falls. Any pulse width is
+enough while the clock runs. With test_mode high the port drives the
+domain's reset directly, without the release delay.
 
 The other two domains see each reset through a status flag. The flag is set
 within three cycles of the receiving clock after the port falls, stays set
@@ -172,23 +183,26 @@ flags of the two fast domains as seen on pclk.
    * - Reset
      - What you see
    * - rst_smp_n
-     - rx_in and tx_ref are ignored and rx_out_tvalid is low. The sample
-       path's state, counters and active coefficients clear, so rx_out
-       carries the delayed input with no cancellation until a new set
-       arrives. Its live configuration is zero until the shadow
-       configuration fetched after the reset becomes active. The estimator
-       drops its partial sub-block and window. STATUS.SMP_RESET and
-       STATUS.SMP_BUSY are set.
+     - rx_in and tx_ref are ignored, rx_out_tvalid is low and rx_out_tdata
+       is zero. The sample path's state, counters and active coefficients
+       clear, so after the reset rx_out carries the delayed input with no
+       cancellation until a new set arrives. Its live configuration is zero
+       until the shadow configuration fetched after the reset becomes
+       active. The estimator drops its partial sub-block and window and
+       abandons any coefficient transfer. STATUS.SMP_RESET and
+       STATUS.SMP_BUSY are set, and the read-back registers keep the last
+       snapshot.
    * - rst_est_n
      - The sample path stops writing the FIFO, without counting overflows,
        and keeps cancelling with its active set. The estimator's counters
        clear and it restarts from an empty window. Its live configuration
        returns to zero until the post-reset fetch. STATUS.EST_RESET and
-       STATUS.EST_BUSY are set.
+       STATUS.EST_BUSY are set, and the read-back registers keep the last
+       snapshot.
    * - presetn
-     - Every register returns to its reset value and irq falls. The fast
-       domains keep their live configuration and their active coefficients
-       until software applies a new configuration.
+     - pready is low, every register returns to its reset value and irq
+       falls. The fast domains keep their live configuration and their
+       active coefficients until software applies a new configuration.
 
 The FIFO between the domains is reset as one unit. After a reset of either
 fast domain both FIFO pointers restart from zero, no word written before the
@@ -200,17 +214,46 @@ word of a restarted sample path is ready.
 Registers
 ---------
 
-The registers are on APB3 with 32-bit data. A plain register access
+The registers are on APB3 with 32-bit data, and paddr[11:0] is decoded in
+full. The block decodes an access in its setup phase and takes pwdata again
+on the completing edge of a write, so paddr, pwrite and pwdata must stay
+stable for the whole access, as APB3 requires. A plain register access
 completes without wait states. A write takes effect on the completing pclk
-edge, and a read returns the register as it stood at the start of the
-access. Bits not listed read as zero and are ignored on write. An access to
-an address that is not in the map, or with paddr[1:0] not zero, completes
-with PSLVERR, reads zero and has no effect. A write to a read-only register
-is ignored and completes without error.
+edge, and a read returns the register as it stood in the setup phase. Bits
+not listed read as zero and are ignored on write, except in COMMAND. A
+write to a read-only register is ignored and completes without error, and
+prdata is zero for every write and every access that ends in an error.
 
 An access that starts during the release of the register file's reset (up
 to two pclk cycles after presetn rises) is held with wait states and then
-served normally.
+served normally. In test mode there is no such delay.
+
+Errors
+~~~~~~
+
+An access ends with PSLVERR only in the cases below. It then has no
+effect, and a read returns zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Access
+     - Response
+   * - Address not in the register map, that is every word not listed
+       (0x014, 0x218 and 0x300, for example)
+     - PSLVERR without wait states
+   * - paddr[1:0] not zero
+     - PSLVERR without wait states
+   * - Write to COMMAND with pwdata[31:4] not zero, or with no bit or more
+       than one bit of pwdata[3:0] set
+     - PSLVERR without wait states
+   * - Write to COMMAND naming a fast domain whose reset flag is set when
+       the access starts
+     - PSLVERR without wait states
+   * - Write to COMMAND whose domain's reset flag becomes set before the
+       domain's acknowledge has reached pclk
+     - PSLVERR after wait states
 
 Register map
 ~~~~~~~~~~~~
@@ -273,8 +316,7 @@ Register map
      - FILTER_TAP0 to FILTER_TAP5
      - RW, held
      - 0x00000000
-     - [15:0] jammer filter tap h0 to h5 (h5 the centre), signed; at
-       0x110 + 4*i
+     - [15:0] jammer filter tap h_i at 0x110 + 4*i
    * - 0x180
      - EST_CONTROL
      - RW, held
@@ -314,7 +356,7 @@ Register map
      - SMP_COEF0 to SMP_COEF7
      - RO
      - 0x00000000
-     - Active coefficient c_k at 0x220 + 4*k: I in [15:0], Q in [31:16]
+     - Active coefficient c_k at 0x220 + 4*k
    * - 0x280
      - EST_SUBBLOCKS
      - RO
@@ -340,42 +382,50 @@ Register map
      - EST_FIFO_PEAK
      - RO
      - 0x00000000
-     - [6:0] highest FIFO occupancy seen by the estimator
+     - [6:0] highest FIFO occupancy seen by the estimator, 0 to 64
 
 "RW, held" marks the shadow configuration registers. A write to them can be
 held with wait states, as described under `Configuration`_. The registers
-from 0x200 on hold the last snapshot and change only when a snapshot
-command completes without error.
+from 0x200 on hold the last snapshot. They change only when a snapshot
+command completes without error, and only presetn clears them.
 
 ID reads 0x544C in [31:16], the register map version 1 in [15:8] and the
-number of MAC lanes (the package parameter LANES) in [7:0].
+number of MAC lanes (the package parameter LANES, 6) in [7:0].
 
 Fields
 ~~~~~~
 
+The fields' function is given in the specification, in the sections named,
+and the slot from which each sample-path field acts on a sample in its
+section Pipeline timing.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 20 10 70
 
    * - Register
      - Bits
      - Field
    * - STATUS
      - 0
-     - SMP_RESET: the sample path is in reset
+     - SMP_RESET: the sample path's reset flag on pclk. presetn does not
+       clear it.
    * -
      - 1
-     - EST_RESET: the estimator is in reset
+     - EST_RESET: the estimator's reset flag on pclk. presetn does not
+       clear it.
    * -
      - 2
-     - SMP_BUSY: the sample path has not received its configuration since
-       its reset, or a configuration transfer to it is in progress
+     - SMP_BUSY: the sample path is in reset, or has not received its
+       configuration since its reset, or a configuration transfer to it
+       is in progress. presetn clears it unless the flag is set.
    * -
      - 3
      - EST_BUSY: the same for the estimator
    * -
      - 4
-     - SOLVING: the solver is working on a set (sampled, for information)
+     - SOLVING: the solver is working on a set, synchronized to pclk and
+       for information only
    * - IRQ_STATUS, IRQ_ENABLE
      - 0
      - COEF_SET: the sample path took a new coefficient set into use
@@ -390,10 +440,10 @@ Fields
      - RX_DROP: a receive sample was dropped
    * - COMMAND
      - 0
-     - APPLY_SMP: send the sample path shadow configuration
+     - APPLY_SMP: send the sample path's shadow configuration
    * -
      - 1
-     - APPLY_EST: send the estimator shadow configuration
+     - APPLY_EST: send the estimator's shadow configuration
    * -
      - 2
      - SNAPSHOT_SMP: copy the sample path status into 0x200 to 0x23C
@@ -402,28 +452,76 @@ Fields
      - SNAPSHOT_EST: copy the estimator status into 0x280 to 0x290
    * - SMP_CONTROL
      - 0
-     - CANCEL_ENABLE
+     - CANCEL_ENABLE: subtract the modelled product (Canceller)
    * -
      - 1
-     - FLL_ENABLE
+     - FLL_ENABLE: let the FLL update its correction (FLL)
    * -
      - 12:8
-     - FLL_KP_SHIFT
+     - FLL_KP_SHIFT, 0 to 31 (FLL)
    * -
      - 20:16
-     - FLL_KI_SHIFT
+     - FLL_KI_SHIFT, 0 to 31 (FLL)
+   * - NCO_BASE
+     - 23:0
+     - NCO base frequency word (NCO and down-mixer)
+   * - TX_DELAY
+     - 9:0
+     - transmit delay D, 0 to 1,023 slots (Transmit history and envelope)
+   * - ENV_SHIFT
+     - 3:0
+     - envelope shift, 0 to 15 (Transmit history and envelope)
+   * - FILTER_TAP0 to FILTER_TAP5
+     - 15:0
+     - signed taps h0 to h5, h5 the centre tap (Jammer filter)
    * - EST_CONTROL
      - 0
-     - EST_ENABLE
+     - EST_ENABLE: the estimator runs, and while it is clear the estimator
+       restarts (Restart)
    * -
      - 12:8
-     - REG_SHIFT
+     - REG_SHIFT, 0 to 31, regularisation of the diagonal (LDL solver)
    * -
      - 20:16
-     - FLOOR_SHIFT
+     - FLOOR_SHIFT, 0 to 31, pivot floor (LDL solver)
+   * - SMP_COEF0 to SMP_COEF7
+     - 31:0
+     - c_k, real part in [15:0] and imaginary part in [31:16]
+       (Coefficient rounding)
 
-A write to COMMAND must set exactly one bit. A write with no bit or with
-more than one bit set completes at once with PSLVERR and has no effect.
+The read-back counters behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - At its limit
+     - Counter cleared by
+   * - SMP_RX_SAMPLES
+     - wraps
+     - rst_smp_n
+   * - SMP_RX_DROPS, SMP_FIFO_OVERFLOWS
+     - stays at 65,535
+     - rst_smp_n
+   * - SMP_COEF_SETS
+     - wraps
+     - rst_smp_n
+   * - EST_SUBBLOCKS, EST_SOLVES_OK, EST_SOLVES_FAILED
+     - wraps
+     - rst_est_n
+   * - EST_SOLVE_CYCLES_MAX
+     - a time above 65,535 cycles reads 65,535
+     - rst_est_n
+   * - EST_FIFO_PEAK
+     - 64 at most
+     - rst_est_n
+
+A restart of the estimator (EST_ENABLE clear or a sample path reset) keeps
+the estimator's counters. The values reach the registers only through a
+snapshot.
+
+A write to COMMAND must set exactly one bit of [3:0] and no other bit, as
+listed under `Errors`_.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -432,11 +530,12 @@ Software writes the shadow registers and then applies them with
 COMMAND.APPLY_SMP or COMMAND.APPLY_EST. The apply sends every shadow field
 of that domain across, so a partly written set is never used. The access is
 held with wait states until the domain acknowledges that it has copied the
-values, typically 4 to 6 pclk cycles. The copied values then become active:
+values, at least four wait states (four in the testbench runs reset_smp and
+reset_est). The copied values then become active:
 
 - in the sample path at the next slot boundary, at most four clk_smp cycles
   after the copy while samples flow (slots start with the first receive
-  sample after the sample path's reset, so until then the values wait);
+  sample after the sample path's reset, so until then the values wait)
 - in the estimator at the next sub-block close, or in the cycle after the
   copy while the active EST_ENABLE is clear.
 
@@ -453,10 +552,10 @@ with all fields zero. STATUS.SMP_BUSY or STATUS.EST_BUSY stays set until
 then, at most 15 pclk cycles after the reset port rises.
 
 While a configuration transfer to a domain is in progress, from the pclk
-cycle in which it starts until the domain acknowledges, a write to that
-domain's shadow registers is held with wait states, so the domain never
-copies a word that is changing. Reads of shadow registers are never held,
-and writes to the other domain's shadow registers are not held.
+cycle in which it starts until the domain's acknowledge reaches pclk, a
+write to that domain's shadow registers is held with wait states, so the
+domain never copies a word that is changing. Reads of shadow registers are
+never held, and writes to the other domain's shadow registers are not held.
 
 Snapshot
 ~~~~~~~~
@@ -465,8 +564,8 @@ COMMAND.SNAPSHOT_SMP and COMMAND.SNAPSHOT_EST copy the domain's counters
 and, for the sample path, the active coefficient set into the read-back
 registers. All values of one snapshot are taken on the same edge of the
 domain's clock. The access is held with wait states until the copy has
-arrived on pclk. The counters wrap and clear only with the reset of their
-domain.
+arrived on pclk, at least four wait states (four in the testbench runs
+reset_smp and reset_est).
 
 Commands and domain resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,23 +573,28 @@ Commands and domain resets
 A command that needs a fast domain completes only when that domain
 acknowledges. If the domain's reset flag is set when the command starts, or
 becomes set before the acknowledge has reached pclk, the command completes
-with PSLVERR and has no effect: the read-back registers keep their values,
-and an apply changes nothing that the post-reset fetch does not deliver
-anyway. The domain never acknowledges while it is in reset, so a reset that
-is asserted before the domain acknowledges always gives PSLVERR.
+with PSLVERR and has no effect. The read-back registers then keep their
+values, and an apply changes nothing that the post-reset fetch does not
+deliver anyway. The domain never acknowledges while it is in reset, so a
+reset that is asserted before the domain acknowledges always gives PSLVERR.
 
 Interrupts
 ~~~~~~~~~~
 
-Each event sets its IRQ_STATUS bit within 12 pclk cycles. A bit stays set
-until software writes a one to it, and several events of one kind in that
-time set it once. irq is high while any bit of IRQ_STATUS AND
-IRQ_ENABLE is set, and follows a change of either register one pclk cycle
-later. Events that occur while their own domain's reset flag is set on pclk
-are not recorded.
+Each event sets its IRQ_STATUS bit within five pclk cycles. An event that
+comes while an earlier event of the same kind is still being passed to pclk
+waits for that handshake and sets the bit within 15 pclk cycles. A bit
+stays set until software writes a one to it, and several events of one kind
+in that time set it once. irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is
+set, and follows a change of either register one pclk cycle later. Events
+that occur while their own domain's reset flag is set on pclk are not
+recorded.
 
 Where requests meet
 -------------------
+
+Shadow registers and transfers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -498,6 +602,21 @@ Where requests meet
 
    * - Case
      - Outcome
+   * - Shadow write while a transfer to that domain is in progress
+     - The write is held and completes after the acknowledge. The domain
+       receives the new value with the next transfer.
+   * - Shadow write while a post-reset fetch to that domain waits to start
+     - The write completes without wait states, and the fetch, which
+       starts after it, carries the new value.
+   * - Shadow write and the start of a fetch to that domain in the same
+       pclk cycle
+     - Order is free. Either the write completes first and the fetch
+       carries the new value, or the write is held until the fetch is
+       acknowledged and the fetch carries the old one.
+   * - Shadow write while the domain is in reset
+     - The write completes. If a transfer to that domain was in progress,
+       the write is held until three pclk cycles after the reset flag
+       abandoned it. The transfer after the reset carries the new value.
    * - APPLY for a domain while a transfer to it (a fetch) is in progress
      - The apply waits until that transfer is acknowledged, then makes its
        own transfer.
@@ -505,20 +624,49 @@ Where requests meet
        to start
      - One transfer serves both, and the apply completes on its
        acknowledge.
-   * - Shadow write while a transfer to that domain is in progress
-     - The write is held and completes after the acknowledge. The domain
-       receives the new value with the next apply.
-   * - Shadow write and the start of a fetch to that domain in the same
-       pclk cycle
-     - Order is free. Either the write completes first and the fetch
-       carries the new value, or the write is held until the fetch is
-       acknowledged and the fetch carries the old one.
-   * - Shadow write while the domain is in reset
-     - Completes, with at most three wait states when a transfer to that
-       domain has just been abandoned. The transfer after the reset
-       carries the new value.
+   * - Two APPLY commands to the same domain back to back
+     - Each makes its own transfer. In the estimator the second replaces
+       the first if no sub-block closed in between. In the sample path the
+       second replaces the first if both arrive within one slot.
+   * - APPLY_EST while a copied estimator configuration waits for a close
+     - The new values replace the waiting ones, and the command completes
+       without waiting for the close.
+   * - A configuration and a coefficient set reaching the sample path for
+       the same slot boundary
+     - Both take effect at that boundary, independently of each other.
+
+Snapshots
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - SNAPSHOT and a configuration transfer to the same domain at the
+       same time
+     - Independent, order is free.
+   * - SNAPSHOT_SMP taken on the clk_smp edge on which a coefficient set is
+       taken into use
+     - The snapshot holds either the old set with the old SMP_COEF_SETS or
+       the new set with the new count, never a mix.
+   * - SNAPSHOT_EST taken on the clk_est edge of a sub-block close or a
+       solve's end
+     - The snapshot holds every counter from before that edge or every
+       counter from after it.
+
+Resets and commands
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
    * - APPLY or SNAPSHOT while the domain's reset flag is set
-     - PSLVERR, no effect.
+     - PSLVERR without wait states, no effect.
    * - Domain reset during an APPLY or SNAPSHOT, asserted before the
        domain acknowledges
      - PSLVERR, no effect.
@@ -528,33 +676,31 @@ Where requests meet
        live configuration after the reset is the shadow configuration, and
        a snapshot that completes with OKAY holds values from before the
        reset.
-   * - Two APPLY commands to the same domain back to back
-     - Each makes its own transfer. In the estimator the second replaces
-       the first if no sub-block closed in between. In the sample path the
-       second replaces the first if both arrive within one slot.
-   * - APPLY_EST while a copied estimator configuration waits for a close
-     - The new values replace the waiting ones, and the command completes
-       without waiting for the close.
-   * - SNAPSHOT and a fetch to the same domain at the same time
-     - Independent, order is free.
-   * - presetn during a held access
-     - The access ends without a response. The fast domain ignores the
-       abandoned request and keeps its live configuration, and values
-       already copied into the estimator still become active at the next
-       close. If the master still drives psel when the register file
-       leaves reset, that access is decoded again as a new one.
    * - Fast domain reset while its own fetch is in progress
      - The fetch is abandoned, and the domain fetches again after the
        reset.
-   * - Read of IRQ_STATUS in the cycle in which an event arrives
-     - The read returns the bits set before the access started. The new
-       bit is kept and seen by the next read.
-   * - Write of one to an IRQ_STATUS bit in the cycle in which that event
-       arrives
-     - The event wins and the bit stays set.
-   * - Event within five pclk cycles before presetn, or while presetn is
-       low
-     - Order is free: the bit may be set once the reset ends, or not.
+   * - rst_smp_n and rst_est_n together, or overlapping in any order
+     - Each domain behaves as for its own reset. The FIFO resumes only
+       when both are clear, and each domain fetches its configuration
+       after its own reset ends. The order of the releases is free.
+   * - presetn and a fast domain's reset overlapping, in any order
+     - The fast domain fetches once both have ended. The fetch carries the
+       shadow registers as they stand when it starts, so their reset
+       values unless software has written them since presetn ended.
+   * - rst_est_n during a coefficient transfer
+     - Order is free. The sample path keeps its active set or takes the
+       new set whole.
+   * - rst_smp_n during a coefficient transfer
+     - The transfer is abandoned and the sample path's active set clears.
+       The next set comes from the first sub-block that closes after the
+       restart.
+   * - presetn during a held access
+     - The access ends without a response. The fast domain ignores the
+       abandoned request and keeps its live configuration. Values that it
+       had already copied still become active, in the sample path at the
+       next slot boundary and in the estimator at the next close. If the
+       master still drives psel when the register file leaves reset, that
+       access is decoded again as a new one.
    * - Access in the first pclk cycle after a fast domain's reset flag
        clears
      - A shadow write may be held while the post-reset fetch runs. APPLY
@@ -562,7 +708,50 @@ Where requests meet
        transfer after it. SNAPSHOT is served normally.
    * - Access in the first pclk cycle after presetn rises
      - Held with wait states until the register file leaves reset two
-       pclk cycles later, then served normally.
+       pclk cycles later (two wait states in the testbench run reset_apb),
+       then served normally. In test mode it is served without wait
+       states.
+
+Interrupt bits
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Read of IRQ_STATUS in the cycle in which an event arrives
+     - The read returns the bits set before the access started. The new
+       bit is kept and seen by the next read.
+   * - Write of one to an IRQ_STATUS bit in the cycle in which that event
+       arrives
+     - The event wins and the bit stays set.
+   * - Write of IRQ_ENABLE in the cycle in which an event arrives
+     - Both take effect, and irq follows one pclk cycle later.
+   * - Event within five pclk cycles before presetn, or while presetn is
+       low
+     - Order is free: the bit may be set once the reset ends, or not.
+
+Streams and FIFO
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Receive sample less than four clk_smp cycles after the previous
+       accepted one
+     - Dropped, counted in SMP_RX_DROPS and signalled by RX_DROP. A
+       dropped sample does not restart the four-cycle spacing.
+   * - Estimator word offered while the FIFO is full, with the estimator
+       taking a word in the same cycle
+     - The offered word is dropped and counted in SMP_FIFO_OVERFLOWS. A
+       word taken by the estimator frees its place for the sample path on
+       the third or fourth clk_smp edge after the take. The FIFO holds 64
+       words.
 
 Test mode
 ---------
@@ -570,5 +759,6 @@ Test mode
 With test_mode and scan_en high, every register runs on scan_clk. With
 test_mode high and scan_en low, each fast domain gets exactly two pulses of
 its own clock some cycles after scan_en falls, and the pclk domain runs on
-scan_clk. The capture sequence and the tester's timing are given in the
-clocking document. In the RTL scan_out is tied low and scan_in is not used.
+scan_clk, so the APB ports work on scan_clk. The tester's sequence and
+timing are given in the integration notes, section OCC programming. In the
+RTL scan_out is tied low and scan_in is not used.

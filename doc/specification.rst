@@ -1251,6 +1251,199 @@ cycle, after both OCCs have given their two pulses and with scan_en still
 low, the tester gives one scan_clk pulse, so that the pclk domain captures
 as well.
 
+Floorplan
+---------
+
+The core is 161.46 um by 242.19 um (2,990 sites by 897 rows), a 1.5:1
+rectangle with the long edge west, and the die is 165.456 um by 248.13 um
+(41,054 um2), with 1.998 um of die edge east and west and 2.97 um north and
+south. The routed design of run ``route8`` held 22,056 um2 of cells, taps
+and SRAMs, which fill this core to 56.4%. Utilization is a floor of 56%,
+because a larger core costs die area in each of the four copies.
+
+Every SRAM is placed against a core edge with its pins facing the logic.
+Places are in um from the core's south-west corner, and the flow finds the
+north and east edges from the core, so the same script serves any outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Macro
+     - Place
+     - Pins face
+   * - Transmit history A
+     - fakeram_256x64
+     - x 0 to 16.72, y 200.12 to 242.12
+     - east (mirrored)
+   * - Transmit history B
+     - fakeram_256x64
+     - x 0 to 16.72, y 158.02 to 200.02
+     - east (mirrored)
+   * - Estimator FIFO
+     - fakeregfile_64x64
+     - x 64.30 to 72.66, y 214.13 to 242.13
+     - west
+   * - Ring A
+     - fakeram_256x64
+     - x 144.64 to 161.36, y 200.12 to 242.12
+     - west
+   * - Ring B
+     - fakeram_256x64
+     - x 144.64 to 161.36, y 158.02 to 200.02
+     - west
+   * - Window sums
+     - fakeram7_128x64
+     - x 144.64 to 161.36, y 136.33 to 157.93
+     - west
+   * - Solver workspace
+     - fakeram7_128x64
+     - x 144.64 to 161.36, y 59.24 to 80.84
+     - west
+
+Stacked SRAMs keep 0.096 um, two M4 tracks, between them. The lowest
+read-data pin lies 0.048 um above a macro's edge, and the neighbour's M4
+obstruction counts as wide metal, which needs 0.072 um of space. Each SRAM
+has a 1 um halo, and along its pin edge a channel of 5 um under a soft
+blockage, room for about five hold buffers an input.
+
+The logic regions follow the SRAMs. After global placement no region may
+be over 65% dense.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um from the core's south-west corner)
+     - Density, ``route9``
+   * - Sample path, around the history SRAMs
+     - x 0 to 64, y 19 to 243
+     - 46.9%
+   * - MAC lanes, pre-products, hold register, window unit
+     - x 64 to 134, y 77 to 243
+     - 56.4%
+   * - LDL solver, coefficient handshake
+     - x 64 to 134, y 19 to 77
+     - 47.7%
+   * - Registers, under the APB pins
+     - x 39 to 116, y 0 to 19
+     - 44.9%
+
+Pins are on M4 on the west edge and on M5 on the north and south edges,
+each on a track, spread evenly over its segment. Segments are in um along
+the die edge from its south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Segment
+     - Ports
+   * - West
+     - 10 to 51
+     - rx_in_tdata[31:0], rx_in_tvalid
+   * - West
+     - 54 to 64
+     - clk_smp, rst_smp_n
+   * - West
+     - 67 to 123
+     - rx_out_tdata[31:0], rx_out_tvalid
+   * - North
+     - 28 to 64
+     - tx_ref_tdata[31:0], tx_ref_tvalid
+   * - North
+     - 95 to 100
+     - clk_est, rst_est_n
+   * - South
+     - 10 to 36
+     - test_mode, scan_en, scan_in[15:0]
+   * - South
+     - 39 to 59
+     - psel, penable, pwrite, paddr[11:0]
+   * - South
+     - 62 to 67
+     - pclk, presetn
+   * - South
+     - 69 to 118
+     - pwdata[31:0], prdata[31:0], pready, pslverr, irq
+   * - South
+     - 118.5 to 120.5
+     - scan_clk
+   * - South
+     - 121 to 159
+     - scan_out[15:0]
+
+Each fast clock port sits beside its domain: clk_smp on the west edge
+between the receive pins, clk_est on the north edge over the MAC lanes.
+scan_clk sits on the south edge under the estimator's OCC, whose tree is
+the later of the two in shift. Each OCC is placed at the centroid of its
+domain's registers, and the trunk of each fast tree starts beside the OCC
+mux and bisects the domain's sinks at their median, so its taps follow the
+placement and need no coordinates of their own (see the clocking document,
+Clock trees).
+
+Signals route on M2 to M7, and clock nets above the leaves on M6 and M7.
+The power grid has rails on M1 and M2, straps on M5 (5.4 um pitch) that
+also tie the SRAMs' M4 supply pins, and a mesh of 1.6 um straps on M8 and
+M9 at an 8 um pitch, whose M9 straps are the block's supply pins.
+
+Size
+----
+
+The requirements estimated about 52,000 cells. The first synthesis, at
+eight MAC lanes, gave 126,239, and every lane count from 6 to 10 stays far
+above the estimate, so L is 6, the count nearest to it (run record
+``synth1_lane_count``). The estimate was low for three reasons. ASAP7 maps
+adders to plain gates, so each lane's 25x16 multiply and its accumulators
+take about 4,500 cells where 1,900 were planned. The sample path's 46
+products a slot need twelve two-stage multipliers. The eleven constant-term
+sums cost about one more lane pair.
+
+The table gives the synthesized netlist at L = 6 (run ``route9``, the RTL
+of the freeze with its one later change), counted per unit from the kept
+module hierarchy, without the seven SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (cells)
+     - Synthesized (cells)
+     - Flops
+   * - Sample path
+     - 22,000
+     - 45,589
+     - 3,294
+   * - FIFO and pre-products
+     - 2,500
+     - 3,937
+     - 504
+   * - MAC lanes (6) and constant-term sums
+     - 15,200
+     - 41,673
+     - 5,846
+   * - Hold register, window unit, sequencer
+     - 3,800
+     - 7,904
+     - 3,389
+   * - LDL solver and coefficient handshake
+     - 6,000
+     - 16,575
+     - 2,310
+   * - Registers, configuration ports, OCCs, resets
+     - 2,500
+     - 6,111
+     - 1,541
+   * - Total
+     - 52,000
+     - 121,789
+     - 16,884
+
+Sign-off's setting ``cells`` is 104,000, and the command holds the
+synthesized count to 1.5 times that setting (156,000). Scan, the clock
+trees and repair raise the count to about 133,000 cells in the routed
+design.
+
 Known limitations
 -----------------
 
