@@ -87,18 +87,12 @@ by one threshold-voltage flavour, times each mode under its own SDC at FF.
 Capture sequence
 ~~~~~~~~~~~~~~~~
 
-A capture cycle runs as follows. The tester must keep scan_clk low from
-step 2 to step 5.
-
-1. Shift the pattern in with test_mode and scan_en high.
-2. Stop scan_clk low and lower scan_en.
-3. Each OCC waits two cycles of its fast clock and gives exactly two pulses
-   at the functional period. Allow at least 8 cycles of the slower fast
-   clock (about 9 ns).
-4. Give one scan_clk pulse, with scan_en still low, so that the pclk domain
-   captures too. Without it the pclk flops see no edge with scan_en low and
-   shift out what was shifted in.
-5. Raise scan_en and resume shifting.
+A capture cycle shifts a pattern in with test_mode and scan_en high, stops
+scan_clk low, lowers scan_en, lets each OCC give exactly two pulses at its
+fast clock's period, gives one scan_clk pulse for the pclk domain and
+raises scan_en again. The order, the clock cycles needed before and after
+scan_en falls and the least time scan_en stays low are given in the
+integration notes, section OCC programming.
 
 Resets
 ------

@@ -1238,9 +1238,9 @@ the first sub-block that closes after the restart.
 Clocks, resets and modes
 ------------------------
 
-The clocks, the OCCs, the three modes, the capture sequence that the tester
-must follow, and what a reset of each domain alone does are given in the
-clocking document. The configuration apply, the post-reset fetch, the
+The clocks, the OCCs, the three modes and what a reset of each domain alone
+does are given in the clocking document, and the sequence that the tester
+must follow in the integration notes, section OCC programming. The configuration apply, the post-reset fetch, the
 status snapshot and their outcomes where requests meet are given in the
 interface description.
 
