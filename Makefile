@@ -263,3 +263,6 @@ place-timing:
 	test -f $(OUT)/place.odb
 	TIMING_ODB=$(OUT)/place.odb TIMING_SDC=constraints/$(DESIGN)_func.sdc \
 	  openroad -no_init -exit -threads $(THREADS) scripts/place_timing.tcl | tee $(OUT)/place_timing.log | grep -E "^(timing|path):"
+
+# Hand-off views
+include flow/views.mk
