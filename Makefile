@@ -56,6 +56,12 @@ ROUTE_FIX_SETTINGS := ROUTE_FIX_NETS=''
 HOLD_VT_INPUTS := flow/hold_vt.tcl $(SDC_FILES)
 HOLD_VT_MODES := shift capture func
 HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5 HOLD_VT_PORT_MARGIN=10
+# Paths from input ports still under 10 ps of hold at FF in shift or capture, whose port buffers are RVT
+# already, get one BUFx2 RVT (about 12 ps at FF) ahead of the endpoint for each 10 ps missing; the
+# touched nets are routed again. On route9 sign-off read -0.3 ps in shift and -1.6 ps in capture there.
+HOLD_BUFFER_INPUTS := flow/hold_buffer.tcl $(SDC_FILES)
+HOLD_BUFFER_MODES := shift capture
+HOLD_BUFFER_SETTINGS := HOLD_BUFFER_MARGIN=10 HOLD_BUFFER_STEP_PS=10
 FINAL_INPUTS := flow/final_rc.tcl
 
 # Final views: M8 and M9 resistances for the grid report, and no layout for the fakeregfile and fakeram7
@@ -71,7 +77,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: all synth floorplan global_place place cts route eco route_fix hold_vt final signoff own-checks ci-flow check-floorplan clock-report clean FORCE picture place-timing
+.PHONY: all synth floorplan global_place place cts route eco route_fix hold_vt hold_buffer final signoff own-checks ci-flow check-floorplan clock-report clean FORCE picture place-timing
 
 all: place
 
@@ -95,7 +101,9 @@ $(STAMPS)/route_fix.sha: $(STAMPS)/eco.sha FORCE
 	$(call stamp,$< $(ROUTE_FIX_INPUTS),$(ROUTE_FIX_SETTINGS))
 $(STAMPS)/hold_vt.sha: $(STAMPS)/route_fix.sha FORCE
 	$(call stamp,$< $(HOLD_VT_INPUTS),$(HOLD_VT_SETTINGS))
-$(STAMPS)/final.sha: $(STAMPS)/hold_vt.sha FORCE
+$(STAMPS)/hold_buffer.sha: $(STAMPS)/hold_vt.sha FORCE
+	$(call stamp,$< $(HOLD_BUFFER_INPUTS),$(HOLD_BUFFER_SETTINGS))
+$(STAMPS)/final.sha: $(STAMPS)/hold_buffer.sha FORCE
 	$(call stamp,$< $(FINAL_INPUTS),$(FINAL_SETTINGS))
 
 # Synthesis, with ABC on groups of modules in THREADS processes; the netlist does not depend on the count
@@ -191,8 +199,27 @@ $(OUT)/hold_vt.odb: $(STAMPS)/hold_vt.sha $(OUT)/route_fix.odb
 	cp $(RESULTS)/5_6_hold_vt.sdc $(RESULTS)/5_route.sdc
 	ln -f $(RESULTS)/5_6_hold_vt.odb $@
 
+# Hold buffers on port paths, listed in one session a mode, inserted and routed in one more; the
+# finishing stage then reads the result as 5_route.*
+hold_buffer: $(OUT)/hold_buffer.odb
+$(OUT)/hold_buffer.odb: $(STAMPS)/hold_buffer.sha $(OUT)/hold_vt.odb
+	for mode in $(HOLD_BUFFER_MODES); do \
+	  $(ORFS) $(HOLD_BUFFER_SETTINGS) HOLD_BUFFER_STEP=list HOLD_BUFFER_MODE=$$mode \
+	    HOLD_BUFFER_SDC=$(abspath constraints)/$(DESIGN)_$$mode.sdc \
+	    run RUN_SCRIPT=$(abspath flow/hold_buffer.tcl) RUN_LOG_NAME_STEM=5_7_hold_buffer_$$mode || exit 1; \
+	  grep "^hold_buffer: $$mode, [0-9]" $(OUT)/logs/5_7_hold_buffer_$$mode.log; \
+	done
+	$(ORFS) $(HOLD_BUFFER_SETTINGS) HOLD_BUFFER_STEP=insert HOLD_BUFFER_MODES='$(HOLD_BUFFER_MODES)' \
+	  run RUN_SCRIPT=$(abspath flow/hold_buffer.tcl) RUN_LOG_NAME_STEM=5_7_hold_buffer
+	grep "^hold_buffer: [0-9]\|^hold_buffer: .*route" $(OUT)/logs/5_7_hold_buffer.log
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_7_hold_buffer.sdc
+	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_7_hold_buffer.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_7_hold_buffer.sdc $(RESULTS)/5_route.sdc
+	ln -f $(RESULTS)/5_7_hold_buffer.odb $@
+
 final: $(OUT)/final.odb
-$(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/hold_vt.odb
+$(OUT)/final.odb: $(STAMPS)/final.sha $(OUT)/hold_buffer.odb
 	$(ORFS) $(FINAL_SETTINGS) do-finish do-gds
 	ln -f $(RESULTS)/6_final.odb $@
 	ln -f $(RESULTS)/6_final.gds $(OUT)/final.gds
