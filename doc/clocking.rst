@@ -135,14 +135,16 @@ configuration, so that it resumes with what software last wrote.
 Clock trees
 -----------
 
-Each fast tree has at most 350 ps of insertion delay from its port to the
-flops at SS with the late derate, about 333 ps before it. The port buffer,
-the OCC gate and its mux take up to 100 ps, which leaves about 230 ps below
-the OCC. The routed design of run ``route8`` reaches 324.3 ps on
-clk_est and 302.1 ps on clk_smp with sign-off's parasitics, of which 89.1
-and 80.3 ps lie between the port and the OCC output (run record
-``route8``). The variants of the tree tried before are in the run records
-``cts3``, ``route5``, ``route6``, ``route7`` and ``route8``.
+Each fast tree has at most 350 ps of insertion delay from its port to
+every flop and clock gate at SS with the late derate, OCC included, in
+every mode, about 333 ps before the derate. The port buffer, the OCC gate
+and its mux are allocated up to 100 ps, which leaves about 230 ps below
+the OCC. The routed design of run ``route9`` reaches 321.3 ps on clk_est
+and 298.6 ps on clk_smp with sign-off's parasitics, of which 87.6 and
+80.0 ps lie between the port and the OCC output, and 309.6 and 320.8 ps
+from scan_clk in shift (run record ``route9``). The variants of the tree
+tried before are in the run records ``cts3`` and ``route5`` to
+``route8``.
 
 Each fast tree starts with the project's own trunk from its OCC mux
 (``flow/cts.tcl``): a BUFx16f root beside the mux, then inner BUFx16f
@@ -236,10 +238,19 @@ is padded to its partner registers' mean arrival. Registers on
 port paths sit within 25 ps of their domain's mean arrival, which keeps them
 inside the sign-off limit of 5% of the period or 30 ps.
 
-On ``route8`` at SS with the derates the clk_est gates lie within 22.8 ps,
-inside the trunk's share of 30.8 ps, and the skew up to the registers is
-67.5 and 62.6 ps. The level split is not met on the clk_smp gates
-(37.8 ps) nor at the leaf buffers (63.4 and 66.9 ps against 55.4). The
-pads are set on placement estimates, which put clk_est's registers within
-24 ps of each other, and on the routed wires they spread by 41 ps, so the
-leaf buffers above them part by as much.
+The split, and the 100 ps from the port to the OCC output, are allocations
+for building the tree. The targets are the register skew and the
+insertion, and the clock report prints the level figures without judging
+them. On ``route9`` at SS with the derates the skew at the registers is
+67.8 ps on clk_est and 60.2 ps on clk_smp. The clk_est gates lie within
+24.1 ps, inside the trunk's allocation of 30.8 ps, and the clk_smp gates
+within 37.4 ps, over it. The leaf buffers lie within 62.5 and 65.8 ps,
+over their allocation of 55.4 ps. The pads below the trunk are set on
+placement estimates, and on the routed wires the registers below a leaf
+spread about 17 ps more than the tree stage estimated (41 ps against 24 on
+clk_est in ``route8``), so the leaf buffers above them part by as much.
+The 40 clk_smp gates take their clock from 171.3 to 198.4 ps (late
+arrival, SS), and which gate taps set that spread was not traced on this
+run. In shift, scan_clk takes
+102.0 ps to the clk_smp OCC's output against the allocation of 100 ps,
+because its port lies under the estimator's OCC, the later tree in shift.
