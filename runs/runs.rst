@@ -244,3 +244,13 @@ Runs
      - 0, SIGNOFF PASS
      - 18,155
      - route8.rst
+   * - route9
+     - 1317d5d, 4849972
+     - synthesis onwards in a clean clone on the outline at 56% (die 41,054.6 um2); hold buffers on port paths added after the first sign-off; whole sign-off and own checks
+     - +20.64 (SS, all clocks)
+     - 0
+     - +5.83 ps FF, every mode
+     - 0
+     - 0, SIGNOFF PASS
+     - 18,150
+     - route9.rst
