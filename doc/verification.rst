@@ -160,7 +160,11 @@ and are built with the clock trees.
      - No control output is unknown after reset (Icarus)
      -
    * - Skew and insertion
-     - Per domain and per level at SS and FF in every mode
+     - Insertion from each fast port to every flop and clock gate, OCC
+       included, at most 350 ps, and derated register skew at most 80 ps,
+       per domain at SS and FF in every mode; SLVT share at most 25% and
+       utilization at least 56%. Skew by level, the port-to-OCC share and
+       the port registers' offsets are printed against their allocations
      - B1, B2, G1, G2
    * - Floorplan check
      - Utilisation, region density at most 65%, keep-outs, pin sides, macro

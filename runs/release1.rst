@@ -1,0 +1,111 @@
+Release 1.0
+===========
+
+Release 1.0 is the design of commit 4849972 (RTL, constraints and flow),
+laid out and signed off as run ``route9`` (``runs/route9.rst``). The
+documents of the release follow in later commits, which change no stage
+input, and the release is tagged ``v1.0``.
+
+Build
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - Time
+     - Result
+   * - ``make signoff``, clean clone, ``build/`` linked to an empty folder
+     - 1317d5d (own checks at 5cf5796)
+     - 2 h 8 min
+     - SIGNOFF FAIL on two hold misses at FF (-0.26 ps in shift,
+       -1.55 ps in capture); own checks pass
+   * - ``make signoff`` again in the same build, after the hold-buffer stage
+       was added
+     - 4849972
+     - 45 min (hold buffers 15, finishing stage 5, sign-off 17, own
+       checks 8)
+     - SIGNOFF PASS, 28 checks; ``make own-checks`` passes
+   * - ``make views``
+     - 4849972
+     - 12.6 min at two sessions
+     - every view built and read back, ``views_readback: PASS``
+   * - ``signoff run signoff/wrangel_tlc.toml --release -j 12``
+     - @RELCOMMIT@
+     - @RELTIME@
+     - @RELVERDICT@
+
+The release run reads the same build, with ``signoff/pending`` empty.
+
+Sign-off
+--------
+
+``SIGNOFF PASS wrangel_tlc: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``, with ``--record`` renewing
+``runs/signoff.csv``. The die is 41,054.6 um2 against the goal of 41,400,
+and the core is 56.4% filled. Setup is met by 20.64 ps at SS (an SRAM
+read path, an estimate) and hold by 5.83 ps at FF in every mode. Power
+at the workload is 96.9 mW at TT, and the static IR drop 2.14% on VDD and
+1.89% on VSS.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on ``route9``
+   * - Four-state reset simulation
+     - pass, no unknown control output after reset
+   * - OCC simulation on RTL
+     - pass, exactly two pulses in each of 100 captures on each OCC, with
+       scan_en falling in 20 phase bins of each fast clock
+   * - OCC simulation with routed delays, SS and FF
+     - pass
+   * - OCC clocking check on the netlist
+     - pass, 16,973 clock pins in 14 groups, none misclocked
+   * - Shift simulation through the 16 chains of the final netlist
+     - pass
+   * - Clock report, func, shift and capture at SS and FF
+     - pass: insertion 321.3 and 298.6 ps (309.6 and 320.8 ps from
+       scan_clk in shift), register skew 67.8 and 60.2 ps, SLVT 24.0%,
+       utilization 56.4%
+
+Mutants and coverage
+--------------------
+
+Sign-off's draw of mutants caught 28 of 30 (93.3%, bar 85%) and 19 of 20
+in control logic (95%, bar 70%). Line coverage is 99.8% and branch
+coverage 99.7% (bar 90%). The surviving mutants are argued equivalent in
+the verification plan; the tool's own proof of them is undecided at its
+time limit, and no other proof was made.
+
+Views
+-----
+
+``make views`` read back every view: the LEF's 222 signal pins match the
+netlist's ports, with VDD on 30 M8 and 20 M9 pin shapes and VSS on 31 and
+20; each of the three SDCs reads with no warning; each Liberty model,
+timed as one instance of a small top, is within tolerance of flat timing
+on every judged interface; the chain table's 16 chains shift a pattern
+through the netlist. The models give output hold 13 to 34 ps better than
+flat timing, because OpenSTA writes one clock-to-output arc an output,
+from the latest path, and they carry no on-chip variation, so the top
+must time output hold flat or keep that margin.
+
+Not checked
+-----------
+
+- No single ``make signoff`` ran from an empty folder at 4849972. The
+  first pass ran from empty at 1317d5d and the second redid, in the same
+  build, the one stage that changed and those after it.
+- CI (``.ci/run``) on the release commit: @CI@
+- LVS traces metal to pins; the kit has no LVS deck, and no device is
+  extracted.
+- The SRAMs have typical-only views, so every path through them and the
+  power and IR figures that include them are estimates.
+- The Liberty models are judged against flat slack without on-chip
+  variation, and output hold is not judged.
+- In a clean clone outside this workspace the lock check reads N/A.
