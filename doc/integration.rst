@@ -8,16 +8,16 @@ west edge, where the RX DFE of the same chain abuts, and the transmit
 reference comes in on the north edge from the TX DFE across the modem.
 Registers, test ports and pclk are on the south edge.
 
-Figures marked with run ``route8`` come from that run's routed design and
-sign-off, on a larger outline than the flow now sets.
+Figures marked with run ``route9`` come from that run's routed design and
+sign-off, on the outline that the flow sets.
 
 Placement and pins
 ------------------
 
 The outline is a 1.5:1 rectangle with the long edge west. The flow sets a
 die of 165.456 um by 248.13 um around a core of 161.46 um by 242.19 um. The
-die of run ``route8`` was 167.62 um by 251.43 um. The LEF abstract of the run
-that you take is the reference for every pin and obstruction.
+LEF abstract of the run that you take is the reference for every pin and
+obstruction.
 
 Signal pins lie on the die edge, on M4 on the west edge and on M5 on the
 north and south edges, each on a routing track. The east edge has no pins.
@@ -79,9 +79,11 @@ corner.
 
 The RX DFE abuts the west edge and must bring its stream pins to the same
 places on M4. The block uses M1 to M7 for signals and M8 and M9 for its
-supply mesh, so keep modem signals off the block. The supply pins are the M9 straps, VDD and VSS alternating,
-1.6 um wide on an 8 um pitch for each net, over the full height of the
-core. The modem's bumps, on a 50 um pitch, feed them from above.
+supply mesh, so keep modem signals off the block. The straps of that mesh
+are the supply pins in the LEF abstract, VDD and VSS alternating, 1.6 um
+wide on an 8 um pitch for each net, and the M9 straps run over the full
+height of the core. The modem's bumps, on a 50 um pitch, feed the M9
+straps from above.
 
 Clocks
 ------
@@ -97,42 +99,42 @@ each other in functional operation.
    * - Port
      - Period
      - Source
-     - Port to the latest register, SS / FF (run ``route8``)
-     - Mean arrival at the registers, SS / FF (run ``route8``)
+     - Port to the latest register, SS / FF (run ``route9``)
+     - Mean arrival at the registers, SS / FF (run ``route9``)
    * - clk_est
      - 888.889 ps
      - DSP PLL
-     - 324.3 / 213.8 ps
-     - 285.9 / 189.8 ps
+     - 321.3 / 212.0 ps
+     - 282.4 / 187.2 ps
    * - clk_smp
      - 1017.253 ps
      - RF synthesizer divider
-     - 302.1 / 203.6 ps
-     - 265.9 / 176.3 ps
+     - 298.6 / 198.6 ps
+     - 262.7 / 173.6 ps
    * - pclk
      - 5 ns
      - modem
      -
-     - 151.9 / 96.1 ps
+     - 151.2 / 95.8 ps
    * - scan_clk
      - 10 ns
      - test controller
-     - in shift, 313.5 / 207.0 ps through OCC A and 326.4 / 222.3 ps
+     - in shift, 309.6 / 204.1 ps through OCC A and 320.8 / 215.5 ps
        through OCC B
-     - 279.1 / 186.0 ps in shift, 283.2 / 180.4 ps on the pclk tree in
+     - 274.6 / 182.2 ps in shift, 279.6 / 177.7 ps on the pclk tree in
        capture
 
 The figures are on sign-off's parasitics with the 5% derate. The
 specification allows 350 ps from each fast port to every register at SS,
 OCC included. Of the insertion, the port buffer, the OCC gate and its mux
-take 89.1 ps on clk_est and 80.3 ps on clk_smp at SS (run ``route8``). In
+take 87.6 ps on clk_est and 80.0 ps on clk_smp at SS (run ``route9``). In
 capture the fast trees have the insertion of func.
 
 The port budgets count from the mean arrival at the block's registers, not
 from the clock pin. A register outside the block that exchanges data with
 the stream ports should therefore take clk_smp at the block's clk_smp pin
 arrival plus the mean arrival of the table. For the RX DFE and the TX DFE
-this is 265.9 ps at SS and 176.3 ps at FF (run ``route8``).
+this is 262.7 ps at SS and 173.6 ps at FF (run ``route9``).
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +225,20 @@ Power and supply
 ----------------
 
 Power was analysed at TT and 0.7 V in func mode, with the switching activity
-of the testbench's sustained workload run (run ``route8``).
+of the testbench's sustained workload run (run ``route9``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Power at the workload, TT (run ``route8``)
+   * - Power at the workload, TT (run ``route9``)
      - One instance
      - Four instances
    * - Total
-     - 97.0 mW
-     - 388.1 mW
+     - 96.9 mW
+     - 387.6 mW
    * - Clock trees
-     - 20.0 mW
-     - 80.1 mW
+     - 19.9 mW
+     - 79.6 mW
    * - SRAMs (estimate)
      - 35.9 mW
      - 143.8 mW
@@ -244,7 +246,7 @@ of the testbench's sustained workload run (run ``route8``).
      - 1.4 mW
      - 5.7 mW
 
-One instance draws about 139 mA at 0.7 V (run ``route8``). The
+One instance draws about 138 mA at 0.7 V (run ``route9``). The
 specification allows 3% of static IR drop per rail, counted from the bump
 to the cell. Sign-off holds the block's M9 straps at the supply and
 measures the drop below them, so the drops of the block and of the modem's
@@ -256,19 +258,19 @@ only the rest.
 
    * - Rail
      - Limit
-     - Block, below its M9 straps (run ``route8``)
-     - Left for the modem's grid (run ``route8``)
+     - Block, below its M9 straps (run ``route9``)
+     - Left for the modem's grid (run ``route9``)
    * - VDD
      - 3% (21.0 mV)
-     - 2.34% (16.38 mV)
-     - 0.66% (4.62 mV)
+     - 2.14% (14.96 mV)
+     - 0.86% (6.04 mV)
    * - VSS
      - 3% (21.0 mV)
-     - 1.98% (13.85 mV)
-     - 1.02% (7.15 mV)
+     - 1.89% (13.26 mV)
+     - 1.11% (7.74 mV)
 
 The worst drop on both rails lies at the estimator FIFO's SRAM, near the
-north edge (run ``route8``). The remaining share must hold at each
+north edge (run ``route9``). The remaining share must hold at each
 instance's straps with all four instances at the workload.
 
 Estimates
@@ -276,8 +278,8 @@ Estimates
 
 The SRAMs have only typical Liberty views. Timing through them carries a
 10% derate each way, so every slack on an SRAM path is an estimate, and
-the worst setup path of sign-off, the solver's workspace read at +14.65 ps
-at SS (run ``route8``), is one of them. The SRAMs' power, and with it the
+the worst setup path of sign-off, the solver's workspace read at +20.64 ps
+at SS (run ``route9``), is one of them. The SRAMs' power, and with it the
 total power and the IR drop above, rest on the same views. The kit has no
 LVS deck, so sign-off checks the layout against the netlist by tracing
 metal to the pins (opens, shorts and pin labels), not by extracting
@@ -350,11 +352,12 @@ Shift
 
 Shift all 16 chains together on scan_clk at up to 100 MHz. The chains hold
 11 x 1,076 flops on clk_est, 4 x 1,074 to 1,075 on clk_smp and one of 701 on
-pclk (run ``route8``), so a load takes 1,076 cycles. The shift simulation of
-run ``route8`` flushed a pattern through all 16 chains of the final
+pclk (run ``route9``), so a load takes 1,076 cycles. The shift simulation of
+run ``route9`` flushed a pattern through all 16 chains of the final
 netlist. The flops are SDFH cells, which have only an inverted output, so a
-chain may invert. Two of the 16 chains invert in run ``route8``, so take each
-chain's parity from the netlist that you receive.
+chain may invert. Two of the 16 chains (5 and 6) invert in run ``route9``,
+so take each chain's parity from the chain table of the netlist that you
+receive.
 
 The fast clocks reach only the OCCs' own flops during shift, so they may run
 or stop. Change scan_en only while scan_clk is low and at least 7.5 ns
@@ -476,15 +479,15 @@ each, a 9 ns wait and one scan_clk pulse, with scan_en falling at 20 phases
 of each fast clock. It checks every
 edge count, the spacing of the two pulses (one period within 1 ps) and the
 narrowest high and low phase of every output against 45% of its period. The
-routed version takes the OCCs, the pclk mux and the 16 buffers in front of
+routed version takes the OCCs, the pclk mux and the 22 buffers in front of
 them from the final database with their SDF at SS and FF, and its delays
 agree with static timing within 1 ps. Both ran in ``make own-checks`` of run
-``route8`` at commit f63b791.
+``route9`` at commit 4849972.
 
 .. list-table::
    :header-rows: 1
 
-   * - Simulation (run ``route8``)
+   * - Simulation (run ``route9``)
      - Captures with two pulses, clk_est / clk_smp
      - clk_est, narrowest high / low
      - clk_smp, narrowest high / low
@@ -497,39 +500,58 @@ agree with static timing within 1 ps. Both ran in ``make own-checks`` of run
    * - Routed, SS
      - 100 / 100
      - 453.0 ps (51.0%) / 435.9 ps (49.0%)
-     - 515.8 ps (50.7%) / 501.4 ps (49.3%)
+     - 515.7 ps (50.7%) / 501.5 ps (49.3%)
      - PASS
    * - Routed, FF
      - 100 / 100
-     - 447.9 ps (50.4%) / 441.0 ps (49.6%)
-     - 510.8 ps (50.2%) / 506.4 ps (49.8%)
+     - 447.7 ps (50.4%) / 441.1 ps (49.6%)
+     - 510.8 ps (50.2%) / 506.5 ps (49.8%)
      - PASS
 
 No capture gave zero, one or three pulses, and the pclk tree's narrowest
-phase was 2,494.2 ps (49.9%) at SS (run ``route8``). The netlist check of
+phase was 2,494.2 ps (49.9%) at SS (run ``route9``). The netlist check of
 the same run found every flop, clock gate and SRAM clock pin of each fast
 domain behind its own OCC and both OCC gates' test enables tied low.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database of one run, and
-they belong together.
+``make views`` builds every view from the final database of one run, so
+take them together. It then reads each view back, and it fails if any
+check fails. The table gives the read-back of run ``route9``, for which
+``make views`` took 753 s.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
+     - Read back (run ``route9``)
    * - GDS
      - the routed and filled layout, with the SRAMs as empty cells
+     - the same file as sign-off judged
    * - LEF
      - the abstract for placement and routing in the modem
+     - 222 signal pins, matching the netlist's ports, with VDD on 30
+       pin shapes on M8 and 20 on M9 and VSS on 31 and 20
    * - Liberty
      - timing models at SS and FF for func and for capture
+     - every judged interface within its tolerance of flat slack
    * - Netlist
      - the scan-inserted netlist, with a table of the 16 scan chains
+       (domain, length and parity)
+     - a pattern shifted through every chain of the table
    * - SPEF
      - parasitics at SS and FF
+     - the same files as sign-off used
    * - SDC
-     - the block's constraints for func, shift and capture
+     - the block's constraints for func, shift and capture, with a table
+       of insertion and mean arrival per clock, mode and corner
+     - all three read with 0 warnings
+
+Each Liberty model is timed as one instance in a small top and compared,
+port group by port group, with the block's flat slack without derates. The
+reset and scan ports are not judged. At the outputs the models read 12.7 to
+28.4 ps more hold slack than that flat timing, and up to 33.6 ps more than
+flat timing with derates, so output hold is not judged and must not be
+taken from the models.

@@ -90,8 +90,9 @@ netlist's ports, with VDD on 30 M8 and 20 M9 pin shapes and VSS on 31 and
 20; each of the three SDCs reads with no warning; each Liberty model,
 timed as one instance of a small top, is within tolerance of flat timing
 on every judged interface; the chain table's 16 chains shift a pattern
-through the netlist. The models give output hold 13 to 34 ps better than
-flat timing, because OpenSTA writes one clock-to-output arc an output,
+through the netlist. The models give output hold 12.7 to 28.4 ps more
+slack than flat timing without derates (up to 33.6 ps more than flat
+timing with them), because OpenSTA writes one clock-to-output arc an output,
 from the latest path, and they carry no on-chip variation, so the top
 must time output hold flat or keep that margin.
 

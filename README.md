@@ -97,7 +97,7 @@ Open, none of it judged by a bar:
   ASAP7's M6 and M7, and sign-off's extraction gives no credit for the
   width.
 - The Liberty views carry no on-chip variation and give output hold 13 to
-  29 ps optimistic (`make views`, below).
+  28 ps more slack than flat timing without derates (`make views`, below).
 - In a clean clone outside this workspace the sign-off command's lock
   check has nothing to compare with and reads N/A.
 
