@@ -32,9 +32,11 @@ Build
      - 12.6 min at two sessions
      - every view built and read back, ``views_readback: PASS``
    * - ``signoff run signoff/wrangel_tlc.toml --release -j 12``
-     - @RELCOMMIT@
-     - @RELTIME@
-     - @RELVERDICT@
+     - 87dbb12
+     - 18.8 min
+     - ``SIGNOFF PASS wrangel_tlc: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``, the record check among the
+       passes (19 of 19 figures as ``runs/signoff.csv`` holds them)
 
 The release run reads the same build, with ``signoff/pending`` empty.
 
