@@ -250,7 +250,11 @@ placement estimates, and on the routed wires the registers below a leaf
 spread about 17 ps more than the tree stage estimated (41 ps against 24 on
 clk_est in ``route8``), so the leaf buffers above them part by as much.
 The 40 clk_smp gates take their clock from 171.3 to 198.4 ps (late
-arrival, SS), and which gate taps set that spread was not traced on this
-run. In shift, scan_clk takes
+arrival, SS). The latest is the slot timer's gate
+(``u_smp/u_timer/u_slot_gate``), which the tree builder cloned to the
+north edge: one gate tap then collects the gate at y = 40 um, its clone at
+y = 237 um and the three filter gates at y = 150 um, is fed through two
+relays, and its far end arrives 12 ps after the latest of the other gate
+taps (186 ps). In shift, scan_clk takes
 102.0 ps to the clk_smp OCC's output against the allocation of 100 ps,
 because its port lies under the estimator's OCC, the later tree in shift.

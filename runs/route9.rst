@@ -256,10 +256,18 @@ simulation through all 16 chains pass. The layout picture
 What stands
 -----------
 
-- The level split overruns its allocation at the clk_smp gates and at the
-  leaf buffers of both trees, for the cause given in ``route8``: the pads
-  below the trunk are set on placement estimates. A clock ECO on routed
-  parasitics is not built.
+- The level split overruns its allocation at the leaf buffers of both
+  trees, for the cause given in ``route8``: the pads below the trunk are
+  set on placement estimates. A clock ECO on routed parasitics is not
+  built.
+- It overruns at the clk_smp gates too (37.4 ps). The gates' late arrivals
+  at SS, read on the final database with sign-off's SS parasitics, run
+  from 171.3 ps (``u_smp/u_env/u_near_gate``) to 198.4 ps
+  (``u_smp/u_timer/u_slot_gate``). The builder cloned the slot timer's
+  gate to the north edge, and the gate tap ``clock_gate_tap_smp_12_0``
+  then serves the gate at y = 40 um, its clone at y = 237 um and the
+  filter's three gates at y = 150 um through two relays, so its far end
+  comes 12 ps after the latest gate on any other tap (186 ps).
 - scan_clk takes 102.0 ps to the clk_smp OCC's output in shift, over the
   100 ps allocation, with the port under the estimator's OCC; the
   insertion from scan_clk, 320.8 ps, meets its target.
