@@ -58,7 +58,11 @@ The port buffer, OCC gate and mux take 87.6 and 80.0 ps (allocation
 since its port sits under the estimator's OCC. The pads below the trunk
 are set on placement estimates, and on routed wires the registers spread
 about 17 ps more than the tree stage estimated, so the leaf buffers above
-them part by as much (`runs/route8.rst`, `doc/clocking.rst`). The register
+them part by as much (`runs/route8.rst`). On clk_smp the tree builder
+cloned the slot timer's clock gate to the north edge, and the one gate
+tap that serves the gate, its clone and the filter's gates spans 200 um
+through two relays, so its far end comes 12 ps after the other taps
+(`runs/route9.rst`, `doc/clocking.rst`). The register
 figures, which are the targets, are met.
 
 The cell count is 2.3 times the specification's estimate of 52,000 at
