@@ -130,7 +130,10 @@ run, and shifts a pattern through every chain of the table. OpenSTA
 writes the models without on-chip variation and with one clock-to-output
 arc an output, taken from the latest path, so the top must allow for the
 block's variation at the ports and time hold at the outputs flat or with
-the margin that the read-back reports (`runs/release1.rst`). The
+the margin that the read-back reports (`runs/release1.rst`). Not read back:
+shift mode has constraints and insertion figures but no Liberty model,
+the SDCs are read with the SS libraries only, and pin places are checked
+for edge and layer, not against the floorplan's segments. The
 integration notes (`doc/integration.rst`) give the pins, clocks, resets,
 power, the IR share and the OCC programming sequence.
 
