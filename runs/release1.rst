@@ -104,7 +104,9 @@ Not checked
 - No single ``make signoff`` ran from an empty folder at 4849972. The
   first pass ran from empty at 1317d5d and the second redid, in the same
   build, the one stage that changed and those after it.
-- CI (``.ci/run``) on the release commit: @CI@
+- CI (``.ci/run``) ran at commit 4d10bd2, in a clean clone with an empty
+  HOME, and passed in 11.6 minutes; the later commits change documents
+  only.
 - LVS traces metal to pins; the kit has no LVS deck, and no device is
   extracted.
 - The SRAMs have typical-only views, so every path through them and the

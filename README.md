@@ -146,7 +146,9 @@ The tests that CI runs:
 It installs what it needs, starts the flow through global placement in the
 background, runs `signoff run signoff/wrangel_tlc.toml --only
 lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
-placed database and the floorplan check. CI is aimed at 20 minutes. @CI@
+placed database and the floorplan check. CI is aimed at 20 minutes. At commit
+4d10bd2, in a clean clone with an empty HOME, it passed in 11.6 minutes
+beside a whole layout run at 12 threads.
 
 The flow, stage by stage, each saving its database under `build/`:
 
