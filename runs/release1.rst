@@ -37,8 +37,13 @@ Build
      - ``SIGNOFF PASS wrangel_tlc: 29 passed; not applicable: frozen,
        antenna, rebuilt, levels, faults``, the record check among the
        passes (19 of 19 figures as ``runs/signoff.csv`` holds them)
+   * - ``.ci/run``, clean clone, empty HOME, beside a layout run
+     - 4d10bd2
+     - 11.6 min
+     - ``ci: PASS``
 
 The release run reads the same build, with ``signoff/pending`` empty.
+Commits after 4d10bd2 change documents only.
 
 Sign-off
 --------
@@ -104,9 +109,6 @@ Not checked
 - No single ``make signoff`` ran from an empty folder at 4849972. The
   first pass ran from empty at 1317d5d and the second redid, in the same
   build, the one stage that changed and those after it.
-- CI (``.ci/run``) ran at commit 4d10bd2, in a clean clone with an empty
-  HOME, and passed in 11.6 minutes; the later commits change documents
-  only.
 - LVS traces metal to pins; the kit has no LVS deck, and no device is
   extracted.
 - The SRAMs have typical-only views, so every path through them and the
