@@ -27,6 +27,12 @@ Build
      - 45 min (hold buffers 15, finishing stage 5, sign-off 17, own
        checks 8)
      - SIGNOFF PASS, 28 checks; ``make own-checks`` passes
+   * - ``make signoff``, new clean clone, ``build/`` linked to an empty
+       folder
+     - 370c0bf (flow of 4849972)
+     - 2 h 26 min, beside the release run and CI
+     - SIGNOFF PASS, 28 checks, every figure as the second pass;
+       ``make own-checks`` passes
    * - ``make views``
      - 4849972
      - 12.6 min at two sessions
@@ -106,9 +112,9 @@ must time output hold flat or keep that margin.
 Not checked
 -----------
 
-- No single ``make signoff`` ran from an empty folder at 4849972. The
-  first pass ran from empty at 1317d5d and the second redid, in the same
-  build, the one stage that changed and those after it.
+- The views and the release run were made on the two-pass build; the
+  rebuild from empty gave the same sign-off figures and was not read
+  again by them.
 - LVS traces metal to pins; the kit has no LVS deck, and no device is
   extracted.
 - The SRAMs have typical-only views, so every path through them and the

@@ -271,6 +271,13 @@ What stands
 - scan_clk takes 102.0 ps to the clk_smp OCC's output in shift, over the
   100 ps allocation, with the port under the estimator's OCC; the
   insertion from scan_clk, 320.8 ps, meets its target.
-- Not done: a single ``make signoff`` from an empty folder at the final
-  flow commit 4849972. The first pass ran from empty at 1317d5d, and the
-  second, in the same build at 4849972, redid the one stage that changed.
+
+Rebuild from an empty folder
+----------------------------
+
+A single ``make signoff`` at 12 threads in a new clean clone of commit
+370c0bf (the flow of 4849972), with ``build/`` linked to an empty folder,
+took 2 h 26 min beside the release run and CI. It ended ``SIGNOFF PASS
+wrangel_tlc: 28 passed`` and ``own-checks: PASS``, and every sign-off
+figure equals the second pass above but the RTL simulation's run time;
+``runs/signoff.csv`` came out unchanged.

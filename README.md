@@ -15,7 +15,9 @@ Release 1.0 is the design of commit 4849972 (RTL, constraints and flow),
 tagged `v1.0` with its documents. Its layout is run `route9`, made by
 `make signoff` in a clean clone with `build/` linked to an empty folder.
 The sign-off command ends in SIGNOFF PASS on it, with the die-area goal
-met, and `make own-checks` passes in every mode and corner
+met, and `make own-checks` passes in every mode and corner. A single
+`make signoff` from an empty folder at commit 370c0bf repeated it with
+the same figures in 2 h 26 min
 (`runs/route9.rst`, `runs/release1.rst`).
 
 ![Routed layout (route9): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
