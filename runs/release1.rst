@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 is the design of commit 4849972 (RTL, constraints and flow),
 laid out and signed off as run ``route9`` (``runs/route9.rst``). The
 documents of the release follow in later commits, which change no stage
-input, and the release is tagged ``v1.0``.
+input, up to commit 0828983. The repository keeps no tag, so the release
+is named by these commits.
 
 Build
 -----
