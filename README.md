@@ -12,7 +12,8 @@ solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs, and the modem places it four times.
 
 Release 1.0 is the design of commit 4849972 (RTL, constraints and flow),
-tagged `v1.0` with its documents. Its layout is run `route9`, made by
+with its documents up to commit 0828983; the repository keeps no tag, so
+the release is named by these commits. Its layout is run `route9`, made by
 `make signoff` in a clean clone with `build/` linked to an empty folder.
 The sign-off command ends in SIGNOFF PASS on it, with the die-area goal
 met, and `make own-checks` passes in every mode and corner. A single
@@ -40,7 +41,7 @@ Every figure that rests on the SRAMs' typical-only views is an estimate.
 | Utilization (floor) | at least 56% | 56.4% (cells, taps and SRAMs over the core) | route9 sign-off, 4849972 |
 | Region density after global placement | at most 65% | 56.4% (MAC lanes) | route9, 1317d5d |
 | Global route overflow | 0 | 0 (17.20% of resources used) | route9, 1317d5d |
-| Routing violations, DRC deck | 0 | 0, 0 | route9 sign-off, 4849972 |
+| Routing violations, DRC deck | 0 | 0, 0 (the deck on 85 of the die's 425 windows) | route9 sign-off, 4849972 |
 | Setup, every mode and corner | WNS 0 | +20.64 ps at SS (SRAM read path, an estimate) | route9 sign-off, 4849972 |
 | Hold, every mode and corner | WNS 0 | +5.83 ps at FF in func, shift and capture | route9 sign-off, 4849972 |
 | Clock insertion, port to every flop and gate, SS with the late derate | at most 350 ps in every mode | 321.3 ps clk_est, 298.6 ps clk_smp; from scan_clk in shift 309.6 and 320.8 ps | route9 own checks, 4849972 |
