@@ -17,13 +17,31 @@ module regfile_64x64 (
   assign write_enable = wen && !scan_en;
   assign read_enable = ren && !scan_en;
 
+  // Clock each port only in cycles it is enabled
+  logic write_clk;
+  logic read_clk;
+
+  clock_gate u_write_gate (
+    .clk     (wclk),
+    .enable  (write_enable),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk     (rclk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (wclk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (read_clk),
     .ren_in    (read_enable),
     .raddr_in  (raddr),
     .rdata_out (rdata)

@@ -13,8 +13,19 @@ module sram_128x64 (
   logic enable;
   assign enable = ce && !scan_en;
 
-  fakeram7_128x64 u_macro (
+  // Clock the macro only in cycles it is enabled. Its typical view charges every clock edge, and the
+  // read data then hold, where the ungated macro would give an unknown word.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
     .clk     (clk),
+    .enable  (enable),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram7_128x64 u_macro (
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),
