@@ -40,7 +40,6 @@ module coef_receiver
       request_seen <= 1'b1;
       armed <= 1'b0;
       coef_ack <= 1'b0;
-      coef_sets <= '0;
       coef_event <= 1'b0;
     end else begin
       request_seen <= request;
@@ -51,7 +50,6 @@ module coef_receiver
       end else if (take) begin
         armed <= 1'b0;
         coef_ack <= 1'b1;
-        coef_sets <= coef_sets + 16'd1;
       end else if (request && !request_seen) begin
         armed <= 1'b1;
       end else if (!request) begin
@@ -94,5 +92,15 @@ module coef_receiver
   end
 
   assign active_bank = {bank_high, bank_low};
+
+  // count the banks taken
+  // The count shares the low gate, which opens on exactly the cycles in which the count changes.
+  always_ff @(posedge low_gclk) begin
+    if (!rst_n) begin
+      coef_sets <= '0;
+    end else begin
+      coef_sets <= coef_sets + 16'd1;
+    end
+  end
 
 endmodule

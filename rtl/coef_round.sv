@@ -1,6 +1,7 @@
 // Coefficient rounding
 module coef_round (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        scan_valid,
   input  logic        convert_valid,
@@ -53,10 +54,18 @@ module coef_round (
     return part[31] ? -{1'b0, limited} : {1'b0, limited};
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (convert_valid) begin
-      coefficient <= {to_fixed(value[63:32], shift), to_fixed(value[31:0], shift)};
-    end
+  logic coefficient_clk;
+
+  // coefficient load gate
+  clock_gate u_coefficient_gate (
+    .clk     (clk),
+    .enable  (convert_valid),
+    .scan_en (scan_en),
+    .gclk    (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    coefficient <= {to_fixed(value[63:32], shift), to_fixed(value[31:0], shift)};
   end
 
 endmodule

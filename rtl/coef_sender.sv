@@ -4,6 +4,7 @@ module coef_sender
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic result_valid,
   input  logic [BANK_WIDTH-1:0] result_bank,
   input  logic subblock_close,
@@ -55,9 +56,27 @@ module coef_sender
   // start a transfer once the previous one has finished
   assign load = state == SEND_IDLE && !ack && !smp_in_reset && (fresh || waiting);
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      coef_bank <= result_bank;
+  // Load the bank through three gates of at most 87 registers each. One gate on all 261 took two
+  // builder levels below it and set the latest clk_est arrival of the tree.
+  localparam int BANK_PARTS = 3;
+  localparam int PART_WIDTH = (BANK_WIDTH + BANK_PARTS - 1) / BANK_PARTS;
+
+  logic [BANK_PARTS-1:0] bank_clk;
+
+  for (genvar part = 0; part < BANK_PARTS; part++) begin : g_bank
+    localparam int LOW = part * PART_WIDTH;
+    localparam int HIGH = (LOW + PART_WIDTH < BANK_WIDTH ? LOW + PART_WIDTH : BANK_WIDTH) - 1;
+
+    // coefficient bank gate
+    clock_gate u_bank_gate (
+      .clk     (clk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (bank_clk[part])
+    );
+
+    always_ff @(posedge bank_clk[part]) begin
+      coef_bank[HIGH:LOW] <= result_bank[HIGH:LOW];
     end
   end
 
@@ -105,7 +124,6 @@ module coef_sender
     if (!rst_n) begin
       count <= '0;
       counting <= 1'b0;
-      solve_cycles_max <= '0;
     end else begin
       if (subblock_close) begin
         count <= 16'd1;
@@ -115,10 +133,26 @@ module coef_sender
       end
       if (state == SEND_REQUEST && ack && counting && !subblock_close) begin
         counting <= 1'b0;
-        if (count > solve_cycles_max) begin
-          solve_cycles_max <= count;
-        end
       end
+    end
+  end
+
+  // keep the longest measurement
+  logic maximum_clk;
+
+  // longest solve gate
+  clock_gate u_maximum_gate (
+    .clk     (clk),
+    .enable  ((state == SEND_REQUEST && ack && counting && !subblock_close) || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk) begin
+    if (!rst_n) begin
+      solve_cycles_max <= '0;
+    end else if (count > solve_cycles_max) begin
+      solve_cycles_max <= count;
     end
   end
 

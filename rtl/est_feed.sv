@@ -91,13 +91,27 @@ module est_feed (
     if (!rst_n) begin
       feed_valid <= 1'b0;
       overflow_event <= 1'b0;
-      fifo_overflows <= '0;
     end else begin
       feed_valid <= send && !feed_full;
       overflow_event <= send && feed_full;
-      if (send && feed_full && fifo_overflows != 16'hffff) begin
-        fifo_overflows <= fifo_overflows + 16'd1;
-      end
+    end
+  end
+
+  logic overflow_count_clk;
+
+  // overflow counter gate
+  clock_gate u_overflow_count_gate (
+    .clk     (clk),
+    .enable  ((send && feed_full && fifo_overflows != 16'hffff) || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (overflow_count_clk)
+  );
+
+  always_ff @(posedge overflow_count_clk) begin
+    if (!rst_n) begin
+      fifo_overflows <= '0;
+    end else begin
+      fifo_overflows <= fifo_overflows + 16'd1;
     end
   end
 

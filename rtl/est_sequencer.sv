@@ -5,6 +5,7 @@ module est_sequencer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic restart,
   input  logic fifo_valid,
   output logic fifo_pop,
@@ -64,11 +65,26 @@ module est_sequencer
   assign first = start ? (count == 8'd0) : first_hold;
 
   // close once the last products are in the accumulators
-  always_ff @(posedge clk) begin
+  logic last_take;
+  logic close_clk;
+
+  assign last_take = take && (count == 8'(SUBBLOCK_SAMPLES - 1));
+
+  // close delay gate
+  // The gate leaves out restart, which the line needs only while it holds a one, because a disabled
+  // estimator holds restart high for long periods.
+  clock_gate u_close_gate (
+    .clk     (clk),
+    .enable  (last_take || close_delay != '0 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
     if (!rst_n || restart) begin
       close_delay <= '0;
     end else begin
-      close_delay <= {close_delay[CLOSE_DELAY-2:0], take && (count == 8'(SUBBLOCK_SAMPLES - 1))};
+      close_delay <= {close_delay[CLOSE_DELAY-2:0], last_take};
     end
   end
 

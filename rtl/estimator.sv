@@ -46,6 +46,7 @@ module estimator
   est_sequencer u_sequencer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .restart    (restart),
     .fifo_valid (fifo_valid),
     .fifo_pop   (fifo_pop),
@@ -135,10 +136,20 @@ module estimator
   assign subblock_close = close;
 
   // count closed sub-blocks
-  always_ff @(posedge clk) begin
+  logic subblock_count_clk;
+
+  // sub-block counter gate
+  clock_gate u_subblock_count_gate (
+    .clk     (clk),
+    .enable  (close || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (subblock_count_clk)
+  );
+
+  always_ff @(posedge subblock_count_clk) begin
     if (!rst_n) begin
       subblocks <= '0;
-    end else if (close) begin
+    end else begin
       subblocks <= subblocks + 32'd1;
     end
   end

@@ -2,6 +2,7 @@
 module fp_recip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] divisor,
@@ -37,14 +38,24 @@ module fp_recip (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic divide_clk;
+
+  // division step gate
+  clock_gate u_divide_gate (
+    .clk     (clk),
+    .enable  (start || running),
+    .scan_en (scan_en),
+    .gclk    (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       remainder   <= 25'h0800000;
       fraction    <= divisor[22:0];
       exponent    <= divisor[30:23];
       quotient    <= '0;
       count       <= 5'd24;
-    end else if (running) begin
+    end else begin
       quotient  <= {quotient[23:0], !trial[25]};
       remainder <= trial[25] ? {remainder[23:0], 1'b0} : {trial[23:0], 1'b0};
       count     <= count - 5'd1;

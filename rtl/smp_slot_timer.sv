@@ -179,18 +179,45 @@ module smp_slot_timer (
   end
 
   // Count samples and drops
-  always_ff @(posedge clk) begin
+  logic sample_count_clk;
+  logic drop_count_clk;
+
+  // sample counter gate
+  clock_gate u_sample_count_gate (
+    .clk     (clk),
+    .enable  (accept || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (sample_count_clk)
+  );
+
+  // drop counter gate
+  clock_gate u_drop_count_gate (
+    .clk     (clk),
+    .enable  ((drop && rx_drops != 16'hffff) || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (drop_count_clk)
+  );
+
+  always_ff @(posedge sample_count_clk) begin
     if (!rst_n) begin
       rx_samples <= '0;
+    end else begin
+      rx_samples <= rx_samples + 32'd1;
+    end
+  end
+
+  always_ff @(posedge drop_count_clk) begin
+    if (!rst_n) begin
       rx_drops <= '0;
+    end else begin
+      rx_drops <= rx_drops + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rx_drop_event <= 1'b0;
     end else begin
-      if (accept) begin
-        rx_samples <= rx_samples + 32'd1;
-      end
-      if (drop && rx_drops != 16'hffff) begin
-        rx_drops <= rx_drops + 16'd1;
-      end
       rx_drop_event <= drop;
     end
   end

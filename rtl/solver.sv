@@ -345,6 +345,7 @@ module solver
   fp_recip u_recip (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .start   (recip_start),
     .divisor (pivot),
     .done    (recip_done),
@@ -513,16 +514,70 @@ module solver
     end
   end
 
-  always_ff @(posedge clk) begin
-    case (read_dest_q)
-      DEST_A:      operand_a <= ram_rdata[31:0];
-      DEST_B:      operand_b <= ram_rdata;
-      DEST_C:      operand_c <= ram_rdata[31:0];
-      DEST_INIT_X: init_x <= ram_rdata[31:0];
-      DEST_INIT_Y: init_y <= ram_rdata[31:0];
-      default: begin
-      end
-    endcase
+  logic operand_a_clk;
+  logic operand_b_clk;
+  logic operand_c_clk;
+  logic init_x_clk;
+  logic init_y_clk;
+
+  // operand A gate
+  clock_gate u_operand_a_gate (
+    .clk     (clk),
+    .enable  (read_dest_q == DEST_A),
+    .scan_en (scan_en),
+    .gclk    (operand_a_clk)
+  );
+
+  // operand B gate
+  clock_gate u_operand_b_gate (
+    .clk     (clk),
+    .enable  (read_dest_q == DEST_B),
+    .scan_en (scan_en),
+    .gclk    (operand_b_clk)
+  );
+
+  // operand C gate
+  clock_gate u_operand_c_gate (
+    .clk     (clk),
+    .enable  (read_dest_q == DEST_C),
+    .scan_en (scan_en),
+    .gclk    (operand_c_clk)
+  );
+
+  // initial X gate
+  clock_gate u_init_x_gate (
+    .clk     (clk),
+    .enable  (read_dest_q == DEST_INIT_X),
+    .scan_en (scan_en),
+    .gclk    (init_x_clk)
+  );
+
+  // initial Y gate
+  clock_gate u_init_y_gate (
+    .clk     (clk),
+    .enable  (read_dest_q == DEST_INIT_Y),
+    .scan_en (scan_en),
+    .gclk    (init_y_clk)
+  );
+
+  always_ff @(posedge operand_a_clk) begin
+    operand_a <= ram_rdata[31:0];
+  end
+
+  always_ff @(posedge operand_b_clk) begin
+    operand_b <= ram_rdata;
+  end
+
+  always_ff @(posedge operand_c_clk) begin
+    operand_c <= ram_rdata[31:0];
+  end
+
+  always_ff @(posedge init_x_clk) begin
+    init_x <= ram_rdata[31:0];
+  end
+
+  always_ff @(posedge init_y_clk) begin
+    init_y <= ram_rdata[31:0];
   end
 
   // operations of the current step, issued in the next one
@@ -626,11 +681,21 @@ module solver
     next_y.tag.chain = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  // load issues once a step
+  clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (slot == 2'd3 || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (!rst_n) begin
       issue_x <= '0;
       issue_y <= '0;
-    end else if (slot == 2'd3) begin
+    end else begin
       issue_x <= stall ? '0 : next_x;
       issue_y <= stall ? '0 : next_y;
     end
@@ -654,12 +719,44 @@ module solver
   end
 
   // keep results
-  always_ff @(posedge clk) begin
-    acc_x <= acc_x_next;
-    acc_y <= acc_y_next;
-    if (result_ready && result_tag.action == ACTION_LOW) begin
-      low_hold <= result;
-    end
+  logic acc_x_clk;
+  logic acc_y_clk;
+  logic low_hold_clk;
+
+  // X accumulator gate
+  clock_gate u_acc_x_gate (
+    .clk     (clk),
+    .enable  (result_ready && !result_tag.chain),
+    .scan_en (scan_en),
+    .gclk    (acc_x_clk)
+  );
+
+  // Y accumulator gate
+  clock_gate u_acc_y_gate (
+    .clk     (clk),
+    .enable  (result_ready && result_tag.chain),
+    .scan_en (scan_en),
+    .gclk    (acc_y_clk)
+  );
+
+  // low half gate
+  clock_gate u_low_hold_gate (
+    .clk     (clk),
+    .enable  (result_ready && result_tag.action == ACTION_LOW),
+    .scan_en (scan_en),
+    .gclk    (low_hold_clk)
+  );
+
+  always_ff @(posedge acc_x_clk) begin
+    acc_x <= result;
+  end
+
+  always_ff @(posedge acc_y_clk) begin
+    acc_y <= result;
+  end
+
+  always_ff @(posedge low_hold_clk) begin
+    low_hold <= result;
   end
 
   // write queue of two entries
@@ -686,7 +783,17 @@ module solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  // write queue gate
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .enable  (queue_push || queue_pop),
+    .scan_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_pop) begin
       queue_head <= queue_tail;
       if (queue_push) begin
@@ -696,7 +803,7 @@ module solver
           queue_head <= queue_entry;
         end
       end
-    end else if (queue_push) begin
+    end else begin
       if (queue_count == 2'd0) begin
         queue_head <= queue_entry;
       end else begin
@@ -722,10 +829,21 @@ module solver
   end
 
   // scale the mean for regularisation and floor
+  logic mean_clk;
+
+  // mean capture gate
+  clock_gate u_mean_gate (
+    .clk     (clk),
+    .enable  (result_ready && result_tag.capture == CAPTURE_MEAN),
+    .scan_en (scan_en),
+    .gclk    (mean_clk)
+  );
+
+  always_ff @(posedge mean_clk) begin
+    mean <= scale_down(result, 6'd3);
+  end
+
   always_ff @(posedge clk) begin
-    if (result_ready && result_tag.capture == CAPTURE_MEAN) begin
-      mean <= scale_down(result, 6'd3);
-    end
     lambda_exponent <= scaled_exponent(mean, {1'b0, reg_shift});
     floor_exponent <= scaled_exponent(mean, {1'b0, floor_shift});
   end
@@ -735,11 +853,21 @@ module solver
   assign pivot_floor = (floor_exponent == 8'd0) ? 32'd0 : {mean[31], floor_exponent, mean[22:0]};
 
   // capture the pivot
-  always_ff @(posedge clk) begin
+  logic pivot_clk;
+
+  // pivot capture gate
+  clock_gate u_pivot_gate (
+    .clk     (clk),
+    .enable  ((result_ready && result_tag.capture == CAPTURE_PIVOT) || read_dest_q == DEST_PIVOT),
+    .scan_en (scan_en),
+    .gclk    (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
     if (result_ready && result_tag.capture == CAPTURE_PIVOT) begin
       pivot <= result;
       pivot_first <= column == 4'd0;
-    end else if (read_dest_q == DEST_PIVOT) begin
+    end else begin
       pivot <= ram_rdata[31:0];
       pivot_first <= column == 4'd0;
     end
@@ -786,6 +914,7 @@ module solver
 
   coef_round u_round (
     .clk           (clk),
+    .scan_en       (scan_en),
     .clear         (round_clear),
     .scan_valid    (read_dest_q == DEST_ROUND && !round_second_q),
     .convert_valid (read_dest_q == DEST_ROUND && round_second_q),
@@ -822,6 +951,28 @@ module solver
 
   assign result_bank[BANK_WIDTH-1:256] = bank_shift;
 
+  // count finished solves
+  logic count_clk;
+
+  // solve counter gate
+  clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (phase == PHASE_DONE || phase == PHASE_FAIL || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      solves_ok <= '0;
+      solves_failed <= '0;
+    end else if (phase == PHASE_DONE) begin
+      solves_ok <= solves_ok + 16'd1;
+    end else if (pending == 4'd0 && queue_count == 2'd0) begin
+      solves_failed <= solves_failed + 16'd1;
+    end
+  end
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -838,8 +989,6 @@ module solver
       busy <= 1'b0;
       result_valid <= 1'b0;
       solve_failed_event <= 1'b0;
-      solves_ok <= '0;
-      solves_failed <= '0;
       reg_shift <= '0;
       floor_shift <= '0;
     end else begin
@@ -1018,7 +1167,6 @@ module solver
 
         PHASE_DONE: begin
           result_valid <= 1'b1;
-          solves_ok <= solves_ok + 16'd1;
           busy <= 1'b0;
           phase <= PHASE_IDLE;
         end
@@ -1026,7 +1174,6 @@ module solver
         PHASE_FAIL: begin
           if (pending == 4'd0 && queue_count == 2'd0) begin
             solve_failed_event <= 1'b1;
-            solves_failed <= solves_failed + 16'd1;
             busy <= 1'b0;
             phase <= PHASE_IDLE;
           end

@@ -299,6 +299,7 @@ module wrangel_tlc
   coef_sender u_coef_tx (
     .clk              (est_clk),
     .rst_n            (est_rst_n),
+    .scan_en          (scan_en),
     .result_valid     (result_valid),
     .result_bank      (result_bank),
     .subblock_close   (subblock_close),
