@@ -78,10 +78,14 @@ module canceller
   logic out_valid;
 
   logic shift_clk;
+  logic round_clk;
   logic scaled_clk;
   logic rotated_clk;
   logic modulation_clk;
+  logic collect_low_clk;
+  logic collect_high_clk;
   logic output_clk;
+  logic port_clk;
 
   function automatic logic [15:0] saturate16(input logic signed [20:0] value);
     if (value > 21'sd32767) begin
@@ -180,7 +184,17 @@ module canceller
   // Round by the set shift
   assign rounding = shift_held == 5'd0 ? 37'sd0 : 37'sd1 <<< (shift_held - 5'd1);
 
-  always_ff @(posedge clk) begin
+  // Round once per slot
+  // The scaled stage reads this stage only in phase 3, so it loads in phase 2
+  // alone, which leaves every value that stage takes unchanged.
+  clock_gate u_round_gate (
+    .clk     (clk),
+    .enable  (slot_phase[2]),
+    .scan_en (scan_en),
+    .gclk    (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     rounded_i <= filtered_i + rounding;
     rounded_q <= filtered_q + rounding;
   end
@@ -306,13 +320,28 @@ module canceller
   assign sum_saturated = saturate16(21'(sum >>> 15));
 
   // Collect G and hold it for the slot of its sample
-  always_ff @(posedge clk) begin
-    if (slot_phase[1]) begin
-      modulation_next[15:0] <= sum_saturated;
-    end
-    if (slot_phase[2]) begin
-      modulation_next[31:16] <= sum_saturated;
-    end
+  // Load the first half
+  clock_gate u_collect_low_gate (
+    .clk     (clk),
+    .enable  (slot_phase[1]),
+    .scan_en (scan_en),
+    .gclk    (collect_low_clk)
+  );
+
+  // Load the second half
+  clock_gate u_collect_high_gate (
+    .clk     (clk),
+    .enable  (slot_phase[2]),
+    .scan_en (scan_en),
+    .gclk    (collect_high_clk)
+  );
+
+  always_ff @(posedge collect_low_clk) begin
+    modulation_next[15:0] <= sum_saturated;
+  end
+
+  always_ff @(posedge collect_high_clk) begin
+    modulation_next[31:16] <= sum_saturated;
   end
 
   clock_gate u_modulation_gate (
@@ -359,9 +388,25 @@ module canceller
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_out_tvalid <= 1'b0;
-      rx_out_tdata <= '0;
     end else begin
       rx_out_tvalid <= out_valid;
+    end
+  end
+
+  // Gate the data port
+  // The data stay zero while the valid is low, so the port loads only with a
+  // sample and in the cycle after it, when it returns to zero.
+  clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (out_valid || rx_out_tvalid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
+      rx_out_tdata <= '0;
+    end else begin
       rx_out_tdata <= out_valid ? {cancelled_q, output_i} : 32'd0;
     end
   end

@@ -2,6 +2,7 @@
 module downmix (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic [3:0] phase_next,
   input  logic [31:0] receive_sample,
   input  logic [1:0] quadrant,
@@ -47,13 +48,26 @@ module downmix (
   logic signed [15:0] mixed_i;
   logic signed [15:0] saturated;
 
+  logic rotate_clk;
+  logic half_clk;
+
   // Rotate by the quadrant of the phase, exactly
   // Multiplying by (-j)**quadrant first leaves a first-quadrant oscillator,
   // so the table magnitudes can be used unsigned.
   assign receive_i = 17'(signed'(receive_sample[15:0]));
   assign receive_q = 17'(signed'(receive_sample[31:16]));
 
-  always_ff @(posedge clk) begin
+  // Rotate in phase 0 only
+  // The products read the rotated sample in phases 1 and 2 alone, and the
+  // sample and quadrant change only at a slot strobe, which never ends phase 0.
+  clock_gate u_rotate_gate (
+    .clk     (clk),
+    .enable  (slot_phase[0]),
+    .scan_en (scan_en),
+    .gclk    (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
     case (quadrant)
       2'd0: begin
         rotated_i <= receive_i;
@@ -134,10 +148,16 @@ module downmix (
                    : sum_shifted < -19'sd32768 ? -16'sh8000
                    : sum_shifted[15:0];
 
-  always_ff @(posedge clk) begin
-    if (slot_phase[3]) begin
-      mixed_i <= saturated;
-    end
+  // Hold the in-phase half
+  clock_gate u_half_gate (
+    .clk     (clk),
+    .enable  (slot_phase[3]),
+    .scan_en (scan_en),
+    .gclk    (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    mixed_i <= saturated;
   end
 
   assign mixed = {saturated, mixed_i};

@@ -32,12 +32,26 @@ module envelope_line (
 
   logic near_clk;
   logic far_clk;
+  logic quadrature_clk;
+  logic first_clk;
+  logic power_clk;
 
   // Square the in-phase part, then the quadrature part
   // Slots last at least two cycles, so the next sample never meets the
-  // second square.
-  always_ff @(posedge clk) begin
+  // second square. Each stage below loads only in the cycle that its sample
+  // reaches it, as the line reads only the sum of a sample's two squares.
+
+  // Hold the quadrature part
+  clock_gate u_quadrature_gate (
+    .clk     (clk),
+    .enable  (delayed_token),
+    .scan_en (scan_en),
+    .gclk    (quadrature_clk)
+  );
+
+  always_ff @(posedge quadrature_clk) begin
     sample_q <= delayed_sample[31:16];
+    shift_c3 <= delayed_shift;
   end
 
   assign operand = delayed_token ? delayed_sample[15:0] : sample_q;
@@ -52,12 +66,29 @@ module envelope_line (
 
   assign square = (33'(high) <<< 8) + 33'(low);
 
-  // Add the squares
-  always_ff @(posedge clk) begin
+  // Keep the first square
+  clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (token_c3),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     square_first <= square;
-    power <= 32'(square_first + square);
-    shift_c3 <= delayed_shift;
     shift_c4 <= shift_c3;
+  end
+
+  // Add the squares
+  clock_gate u_power_gate (
+    .clk     (clk),
+    .enable  (token_c4),
+    .scan_en (scan_en),
+    .gclk    (power_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power <= 32'(square_first + square);
     shift_c5 <= shift_c4;
   end
 

@@ -24,6 +24,8 @@ module fll (
   logic signed [23:0] accumulator_held;
 
   logic previous_clk;
+  logic step_clk;
+  logic held_clk;
   logic accumulator_clk;
   logic correction_clk;
 
@@ -53,16 +55,32 @@ module fll (
   end
 
   // Scale the discriminator formed on the mixer multipliers
-  always_ff @(posedge clk) begin
-    if (slot_phase[1]) begin
-      integral_step <= $signed(discriminator) >>> ki_shift;
-      proportional_step <= 32'($signed(discriminator) >>> kp_shift);
-      integral_round <= (ki_shift != 5'd0) && discriminator[ki_shift - 5'd1];
-      proportional_round <= (kp_shift != 5'd0) && discriminator[kp_shift - 5'd1];
-    end
-    if (slot_phase[2]) begin
-      accumulator_held <= accumulator_next;
-    end
+
+  // Scale in phase 1
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (slot_phase[1]),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    integral_step <= $signed(discriminator) >>> ki_shift;
+    proportional_step <= 32'($signed(discriminator) >>> kp_shift);
+    integral_round <= (ki_shift != 5'd0) && discriminator[ki_shift - 5'd1];
+    proportional_round <= (kp_shift != 5'd0) && discriminator[kp_shift - 5'd1];
+  end
+
+  // Hold the integral sum
+  clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (slot_phase[2]),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    accumulator_held <= accumulator_next;
   end
 
   always_ff @(posedge clk) begin

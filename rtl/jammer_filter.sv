@@ -58,6 +58,7 @@ module jammer_filter (
   logic middle_clk;
   logic far_clk;
   logic tap_clk;
+  logic final_clk;
   logic jammer_clk;
 
   // Zero the mixer output of slots without a sample
@@ -219,6 +220,19 @@ module jammer_filter (
   always_ff @(posedge clk) begin
     accumulator_i <= base_i + add_i0 + add_i1;
     accumulator_q <= base_q + add_q0 + add_q1;
+  end
+
+  // Sum once per slot
+  // The output register reads this sum only in phase 0, so it loads only as
+  // phase 0 begins, which leaves every value the output takes unchanged.
+  clock_gate u_final_gate (
+    .clk     (clk),
+    .enable  (phase_next[0]),
+    .scan_en (scan_en),
+    .gclk    (final_clk)
+  );
+
+  always_ff @(posedge final_clk) begin
     final_i <= accumulator_i + 36'(product[0]) + 36'sd16384;
     final_q <= accumulator_q + 36'(product[1]) + 36'sd16384;
   end

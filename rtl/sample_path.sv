@@ -128,6 +128,7 @@ module sample_path
   downmix u_mix (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .phase_next      (phase_next),
     .receive_sample  (receive_sample),
     .quadrant        (mix_quadrant),

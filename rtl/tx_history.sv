@@ -70,6 +70,8 @@ module tx_history (
   logic hold_clk;
   logic delay_clk;
   logic next_clk;
+  logic select_clk;
+  logic sample_clk;
 
   // Count slots since the first sample
   clock_gate u_count_gate (
@@ -212,7 +214,18 @@ module tx_history (
   );
 
   // Carry the selection to the read data
-  always_ff @(posedge clk) begin
+  // The selection and the delayed sample are read only as a slot's sample
+  // passes, so they load only then.
+
+  // Load with the slot
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (slot_first),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     source_c1 <= source;
     register_c1 <= register_value;
     bank_c1 <= ram_bank;
@@ -265,7 +278,15 @@ module tx_history (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Pass the sample on
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (token_c1),
+    .scan_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     delayed_sample <= delayed_c1;
     delayed_shift <= shift_c1;
   end
