@@ -31,6 +31,9 @@ FLOORPLAN_SETTINGS := $(if $(filter 0,$(GRID_CHECK_IN_FLOORPLAN)),POST_PDN_TCL=)
 GLOBAL_PLACE_INPUTS := flow/check_constraints.tcl flow/scan_stitch.tcl
 PLACE_INPUTS :=
 CTS_INPUTS := flow/clock_tree.tcl flow/cts.tcl flow/cts_repair.tcl flow/cts_timing.tcl
+# The tree builder below the taps inserts no dummy loads and forms leaf clusters of up to 16 registers
+# within 40 um, where its own choice by buffer capacitance gave about 8 (doc/clocking.rst)
+CTS_SETTINGS := CTS_DUMMY_LOADS=0 CTS_SINK_CLUSTER_SIZE=16 CTS_SINK_CLUSTER_DIAMETER=40
 
 # Repair after the tree and at global route keeps 5 ps of hold margin over the constraints' 10 ps of
 # hold uncertainty. With 15 ps the first tree had 28,301 endpoints to repair against 8,682 that miss.
@@ -92,7 +95,7 @@ $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
 $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 	$(call stamp,$< $(PLACE_INPUTS))
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	$(call stamp,$< $(CTS_INPUTS),$(REPAIR_SETTINGS))
+	$(call stamp,$< $(CTS_INPUTS),$(CTS_SETTINGS) $(REPAIR_SETTINGS))
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$< $(ROUTE_INPUTS),$(REPAIR_SETTINGS))
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
@@ -149,7 +152,7 @@ $(OUT)/place.odb: $(STAMPS)/place.sha $(OUT)/global_place.odb
 # ORFS declares its run target in lower-case .phony, so a file named run beside this Makefile would stop it.
 cts: $(OUT)/cts.odb
 $(OUT)/cts.odb: $(STAMPS)/cts.sha $(OUT)/place.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts_tree
+	$(ORFS) $(CTS_SETTINGS) run RUN_SCRIPT=$(abspath flow/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts_tree
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/cts_repair.tcl) RUN_LOG_NAME_STEM=4_1_cts_balance
 	$(ORFS) $(REPAIR_SETTINGS) run RUN_SCRIPT=$(abspath flow/cts_timing.tcl) RUN_LOG_NAME_STEM=4_1_cts
 	grep "^cts:" $(OUT)/logs/4_1_cts.log | tail -n 6
@@ -233,7 +236,8 @@ signoff: final
 	  echo "signoff: command exit $$status, own scripts exit $$own"; test $$status -eq 0 -a $$own -eq 0
 
 # The project's own scripts on the RTL and on the final database, with sign-off's parasitics for the
-# clock report; each runs whatever an earlier one gives, and the target fails if any of them fails
+# clock report and the scan_en window; each runs whatever an earlier one gives, and the target fails
+# if any of them fails
 SIGNOFF_PARASITICS ?= $(abspath $(BUILD))/signoff/$(DESIGN)/parasitics
 .PHONY: own-checks
 own-checks:
@@ -247,7 +251,9 @@ own-checks:
 	  test -r $(SIGNOFF_PARASITICS)/SS.spef -a -r $(SIGNOFF_PARASITICS)/FF.spef || failed="$$failed parasitics"; \
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
 	    $(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(OUT)/final.odb > $(OUT)/own_clock_report.log 2>&1 || failed="$$failed clock_report"; \
-	  for log in fourstate occ_rtl occ_routed occ_clocking scan_shift clock_report; do tail -n 3 $(OUT)/own_$$log.log | sed "s/^/own-checks: $$log: /"; done; \
+	  $(MAKE) --no-print-directory scan-en-window > $(OUT)/own_scan_en_window.log 2>&1 || failed="$$failed scan_en_window"; \
+	  $(MAKE) --no-print-directory compare-rtl > $(OUT)/own_compare_rtl.log 2>&1 || failed="$$failed compare_rtl"; \
+	  for log in fourstate occ_rtl occ_routed occ_clocking scan_shift clock_report scan_en_window compare_rtl; do tail -n 3 $(OUT)/own_$$log.log | sed "s/^/own-checks: $$log: /"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; echo "own-checks: PASS"
 
 # CI: the flow through global placement, with the supply check on the floorplan beside global placement
@@ -269,6 +275,14 @@ clock-report:
 	printf '%s\n' func shift capture | xargs -P 3 -I{} sh -c 'CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_MODE={} FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit scripts/clock_report.tcl > $(OUT)/clock_report_{}.log 2>&1; status=$$?; \
 	  grep "^clock_report:" $(OUT)/clock_report_{}.log; exit $$status'
+
+# scan_en from its port to every SE pin and OCC synchronizer against the capture window, at SS with
+# sign-off's parasitics. The database is sign-off's copy of final.odb, whose names match the SPEF.
+SCAN_EN_ODB ?= $(abspath $(BUILD))/signoff/$(DESIGN)/layout/final.odb
+.PHONY: scan-en-window
+scan-en-window:
+	SCAN_EN_ODB=$(SCAN_EN_ODB) SCAN_EN_SPEF=$(SIGNOFF_PARASITICS)/SS.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit scripts/scan_en_window.tcl
 
 # OCC pulses on the routed netlist with SDF delays at SS and FF
 OCC_ROUTED_ODB ?= $(OUT)/final.odb
@@ -293,3 +307,9 @@ place-timing:
 
 # Hand-off views
 include flow/views.mk
+
+# Every output of the working tree's RTL against release 1.0's, bit for bit, on every bench run
+COMPARE_REVISION ?= 4849972
+.PHONY: compare-rtl
+compare-rtl:
+	scripts/compare_rtl.py $(COMPARE_REVISION) --work $(abspath $(BUILD))/compare_rtl --threads 2

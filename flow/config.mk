@@ -33,11 +33,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# Floorplan: core 161.46 x 242.19 um (2,990 sites by 897 rows, 1.5:1, long edge west), die 165.456 x
-# 248.13 um (41,054 um2) with 1.998 um (37 sites) and 2.97 um (11 rows) of die edge. Routed cells, taps and
-# SRAMs of route8 (22,056 um2) fill 56.4% of it, over the specification's 56%.
-export DIE_AREA = 0 0 165.456 248.13
-export CORE_AREA = 1.998 2.97 163.458 245.16
+# Floorplan: core 159.678 x 239.49 um (2,957 sites by 887 rows, 1.5:1, long edge west), die 163.674 x
+# 245.43 um (40,171 um2) with 1.998 um (37 sites) and 2.97 um (11 rows) of die edge. The clock tree of
+# release 1.1 has about 1,900 fewer cells than route9's, whose routed cells, taps and SRAMs (22,055 um2)
+# filled 56.4% of a core 2.2% larger; this core keeps that share over the specification's 56%.
+export DIE_AREA = 0 0 163.674 245.43
+export CORE_AREA = 1.998 2.97 161.676 242.46
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0

@@ -209,11 +209,35 @@ foreach {clock settings} $fast_domains {
         lappend partners [get_full_name $end]
       }
     }
-    lappend srams [list [$inst getName] [[$iterm getMTerm] getName] $clock [lsort -unique $partners]]
-    $iterm disconnect
-    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] off the $clock tree, [llength [lsort -unique $partners]] partner cells"
+    # An SRAM behind its own clock gate leaves the tree with its gate
+    set gate ""
+    set driver [[$iterm getNet] getFirstOutput]
+    set wrapper [file dirname [$inst getName]]/
+    if {$driver ne "NULL" && [string match ICG* [master_of $driver]] &&
+        [string first $wrapper [[$driver getInst] getName]] == 0} {
+      set gate [[$driver getInst] getName]
+      [[$driver getInst] findITerm CLK] disconnect
+    } else {
+      $iterm disconnect
+    }
+    lappend srams [list [$inst getName] [[$iterm getMTerm] getName] $clock [lsort -unique $partners] $gate]
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] off the $clock tree[expr {$gate eq {} ? {} : " with its gate $gate"}], [llength [lsort -unique $partners]] partner cells"
   }
 }
+
+# Builder options below the taps. Dummy loads only even out leaf loads, and in route9 their 1,484
+# cells drew 2.1 mW at the workload. Left to the buffer's max capacitance, the builder formed clusters
+# of about 8 registers (CTS-0019, 234 sinks in 30 clusters), so the leaf buffers drew 8.7 mW on clk_est
+# alone, two thirds of it their own internal power.
+set builder_args {}
+if {!([info exists ::env(CTS_DUMMY_LOADS)] && $::env(CTS_DUMMY_LOADS))} {
+  lappend builder_args -dont_use_dummy_load
+}
+if {[info exists ::env(CTS_SINK_CLUSTER_SIZE)] && $::env(CTS_SINK_CLUSTER_SIZE) ne ""} {
+  lappend builder_args -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER)
+}
+puts "cts: builder options $builder_args"
 
 # Own trunks with the stock builder below, or the stock builder alone from each OCC
 set style [expr {[info exists ::env(CTS_STYLE)] ? $::env(CTS_STYLE) : "trunk"}]
@@ -221,7 +245,7 @@ puts "cts: style $style"
 if {$style eq "stock"} {
   repair_clock_inverters
   clock_tree_synthesis -root_buf $trunk_cell -buf_list $tree_cells -sink_clustering_enable -balance_levels \
-    -apply_ndr none -repair_clock_nets
+    -apply_ndr none -repair_clock_nets {*}$builder_args
 } elseif {$style eq "trunk"} {
 
 # Own trunk by recursive bisection at the median of the sinks, so that every tap lies at the same
@@ -377,7 +401,7 @@ lappend tree_nets [[occ_output u_pclk_mux] getName]
 # Stock builder below the taps, one tree per listed net
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [join [lsort -unique $tree_nets]] -sink_clustering_enable -balance_levels \
-  -buf_list $tree_cells -apply_ndr none -repair_clock_nets
+  -buf_list $tree_cells -apply_ndr none -repair_clock_nets {*}$builder_args
 
 # The builder starts each tree with a root buffer of its own beside the tap or gate, which drives only
 # the tree's first level: a stage of about 25 ps on every path that buys nothing below a trunk tap or

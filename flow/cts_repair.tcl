@@ -113,7 +113,7 @@ foreach {clock settings} $fast_domains {
 
 # Hang each SRAM clock pin on its own buffer, beside the leaf buffer of its nearest partner register
 foreach sram $srams {
-  lassign $sram name pin clock partners
+  lassign $sram name pin clock partners gate
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin]
   lassign [inst_center $inst] sx sy
@@ -157,6 +157,15 @@ foreach sram $srams {
     set input [input_iterm $cell]
     if {$input eq "NULL"} break
     set above [$input getNet]
+  }
+  # An SRAM's own clock gate takes the place of its buffer, beside the clock pin
+  if {$gate ne ""} {
+    set gate_inst [$block findInst $gate]
+    [$gate_inst findITerm CLK] connect $source
+    set box [$iterm getBBox]
+    $gate_inst setLocation [$box xMin] [$box yMin]
+    $gate_inst setPlacementStatus PLACED
+    continue
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_cell] clock_sram_[string map {/ _} $name]_$pin]
   set net [odb::dbNet_create $block clock_sram_[string map {/ _} $name]_$pin]

@@ -48,8 +48,20 @@ proc annotate_routed_rc {odb spef} {
     }
     exit 0
   " 2>@1
+
+  # Stop on any SPEF name that matches nothing, since the stage would time that net without its wires
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    utl::redirectStringBegin
+    set failed [catch {read_spef -corner $corner $spef} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {$failed} {
+      utl::error FLW 950 "eco: read_spef $spef failed: $message"
+    }
+    set missed [regexp -all -line {^\[WARNING STA-16[0-9][0-9]\] .* not found\.$} $output]
+    if {$missed} {
+      utl::error FLW 949 "eco: $missed names of [file tail $spef] not found in the design at corner $corner"
+    }
   }
 }
 
@@ -94,6 +106,20 @@ foreach net [$block getNets] {
   }
 }
 
+# Move the tree builder's clone prefix below the hierarchy, as clone_1_u_smp/u_timer/u_slot_gate/u_icg
+# to u_smp/u_timer/u_slot_gate/clone_1_u_icg. A SPEF reader takes each slash for a level and finds no
+# clone_1_u_smp, so the cloned gate and its net lost their parasitics (STA-1650) in route9's ECO.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {![regexp {^(.*[^\\])/((?:[^/\\]|\\.)*)$} $name -> parent leaf] || [$block findModInst $parent] ne "NULL"} continue
+  if {![regexp {^((?:[a-z]+_[0-9]+_)+)(.+)$} $parent -> prefix path] || [$block findModInst $path] eq "NULL" ||
+      [$block findInst $path/$prefix$leaf] ne "NULL" || [$block findNet $path/$prefix$leaf] ne "NULL"} {
+    utl::error FLW 948 "eco: $name has a slash under no module instance"
+  }
+  $object rename $path/$prefix$leaf
+  puts "eco: $name renamed $path/$prefix$leaf"
+}
+
 # Extract the renamed database in a child session, so that every net keeps its parasitics
 write_db $::env(RESULTS_DIR)/5_4_eco_renamed.odb
 annotate_routed_rc $::env(RESULTS_DIR)/5_4_eco_renamed.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -135,13 +161,20 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
 
-    # Climb the SRAM's own buffers
+    # Climb the SRAM's own buffers and its own clock gate
     set head $iterm
     set net [$iterm getNet]
+    set wrapper [file dirname [$inst getName]]/
     while {[$net getFirstOutput] ne "NULL"} {
       set cell [[$net getFirstOutput] getInst]
-      if {![string match BUF* [[$cell getMaster] getName]] || ![single_load $net]} break
-      set head [$cell findITerm A]
+      if {![single_load $net]} break
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        set head [$cell findITerm A]
+      } elseif {[string match ICG* [[$cell getMaster] getName]] && [string first $wrapper [$cell getName]] == 0} {
+        set head [$cell findITerm CLK]
+      } else {
+        break
+      }
       set net [$head getNet]
     }
 

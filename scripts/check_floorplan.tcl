@@ -184,8 +184,8 @@ if {$legal && $on_macros} {
 
 # Region densities after global placement, at most 65%: rectangles in um from the core's south-west corner
 set regions {
-  "sample path"         0   19   64  243
-  "MAC lanes, window"   64  77   134 243
+  "sample path"         0   19   64  239
+  "MAC lanes, window"   64  77   134 239
   "solver, handshake"   64  19   134 77
   "registers"           39  0    116 19
 }

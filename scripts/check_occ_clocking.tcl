@@ -70,6 +70,8 @@ set expected {
   u_regs/*                       pclk
   u_fifo/u_ram/u_macro/wclk      clk_smp
   u_fifo/u_ram/u_macro/rclk      clk_est
+  u_fifo/u_ram/u_write_gate/*    clk_smp
+  u_fifo/u_ram/u_read_gate/*     clk_est
   u_fifo/rd_bin_at_wr*           clk_smp
   u_fifo/wr_bin_at_rd*           clk_est
   u_fifo/wr_*                    clk_smp
@@ -274,9 +276,9 @@ foreach inst [$block getInsts] {
   }
   foreach pin $clock_pins {
     incr pins
-    # A clock gate that the tree builder cloned (clone_1_u_smp/u_timer/u_slot_gate/u_icg) takes the
-    # clock of the gate it was cloned from
-    regsub {^clone_[0-9]+_} $name {} original
+    # A clock gate that the tree builder cloned (u_smp/u_timer/u_slot_gate/clone_1_u_icg after the ECO,
+    # clone_1_u_smp/u_timer/u_slot_gate/u_icg before it) takes the clock of the gate it was cloned from
+    regsub {(^|/)clone_[0-9]+_} $name {\1} original
     set target [expected_clock $original/$pin]
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {

@@ -46,7 +46,7 @@ switch $::env(CASE) {
   clone_wrong {
     set clone ""
     foreach inst [$block getInsts] {
-      if {[string match clone_*u_icg [$inst getName]] && [string match *u_smp* [$inst getName]]} {
+      if {[string match *clone_*u_icg [$inst getName]] && [string match *u_smp* [$inst getName]]} {
         set clone $inst
         break
       }
