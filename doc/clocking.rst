@@ -158,7 +158,12 @@ below which the stock builder grows a subtree, and one BUFx16f for each
 cluster of at most eight clock gates within 30 um, which drives the gates
 directly. The trunk nets are on the wide rule on M6 and M7, and the
 builder below each tap and gate uses SLVT BUFx4 to BUFx12 and M5 wire
-estimates. The builder starts each subtree with a root buffer that drives
+estimates. The builder inserts no dummy loads, and its leaf clusters hold
+up to 16 registers within 40 um. Left to choose by its buffers' maximum
+capacitance, it formed clusters of about eight registers and evened their
+loads with dummy cells, and in run ``route9`` its 977 leaf buffers and 1,484
+dummy loads drew 11.0 mW of the trees' 19.9 mW at the workload (run
+record ``power1``). The builder starts each subtree with a root buffer that drives
 only its first level, a stage of about 25 ps that buys nothing below a
 tap or a gate, so it is taken out. The builder may clone a clock gate
 whose registers spread and move each copy among its share of them; a gate
@@ -231,10 +236,14 @@ estimate on ``route6``'s placement the latest registers came 7.2 ps
 (clk_est) and 12.7 ps (clk_smp) earlier than with LVT gates, and the 92
 gates add less than 0.1 points to the SLVT share. A gate left at one end of a
 long group drives a long root wire, and its subtree then sets the latest
-arrival of the whole domain. Each SRAM clock pin gets its own
-buffer, because its 25 fF pin would unbalance a shared leaf. The buffer hangs
-on the free clock above any clock gate, since every SRAM runs ungated, and
-is padded to its partner registers' mean arrival. Registers on
+arrival of the whole domain. Each SRAM clock pin has a clock gate of its
+own in the SRAM's wrapper, enabled by the SRAM's enable, so the SRAM is
+clocked only in the cycles it is accessed. The gate stands beside the
+clock pin in place of a buffer, because the pin's 25 fF would unbalance a
+shared leaf. It hangs on the free clock above any other unit's clock gate,
+because an SRAM below another unit's gate misses every access that falls
+in that gate's idle cycles (run record ``route1``), and it is padded to its
+partner registers' mean arrival. Registers on
 port paths sit within 25 ps of their domain's mean arrival, which keeps them
 inside the sign-off limit of 5% of the period or 30 ps.
 

@@ -239,12 +239,25 @@ of the testbench's sustained workload run (run ``route9``).
    * - Clock trees
      - 19.9 mW
      - 79.6 mW
-   * - SRAMs (estimate)
-     - 35.9 mW
-     - 143.8 mW
+   * - SRAMs, typical views' internal power on each clock edge (estimate)
+     - 24.0 mW
+     - 96.1 mW
+   * - SRAMs, the specification's figure for each SRAM, added by sign-off
+     - 11.9 mW
+     - 47.6 mW
    * - Leakage
      - 1.4 mW
      - 5.7 mW
+
+The two SRAM rows are separate parts of the total and do not overlap. The
+first is the power that the kit's typical views charge, about 2.69 pJ on
+every rising edge of each SRAM clock, whatever its enables. The second is
+the specification's own allowance for each SRAM (2.0 mW for each
+fakeram_256x64, 1.2 mW for each fakeram7_128x64 and 1.5 mW for the
+fakeregfile_64x64), which sign-off adds to each instance for the power and
+IR analysis. Budget both. A compiled SRAM draws far less than its
+clock-edge figure while its enable is low, so the first row overstates an
+idle SRAM.
 
 One instance draws about 138 mA at 0.7 V (run ``route9``). The
 specification allows 3% of static IR drop per rail, counted from the bump
@@ -401,6 +414,81 @@ which gives scan_en that long to settle at the scan flops. The gate closes
 during the low phase after the second pulse, and by the eighth edge the
 OCC's flops are steady. Both fast clocks must be at their functional periods
 in this window, because the pulses are cycles of the clock itself.
+
+Sign-off does not time scan_en, because every mode holds it by case
+analysis. The project's scan_en window check times it instead on the final
+layout at SS, with the 5% late derate and sign-off's extracted parasitics,
+from the scan_en port to the SE pin of every scan flop and clock gate and
+to the synchronizer of each OCC. Each arrival is held to the window of the
+cell's domain. For clk_est and clk_smp the window is the four periods of
+the OCC's own clock from the fall to the first capture pulse. For the pclk
+domain it is the eight clk_smp cycles of step 3 before the scan_clk pulse.
+Each arrival includes the 2.5 ns input delay that the capture constraints
+give scan_en against scan_clk. The window already starts at the fall at the
+port, so this makes the margins smaller than they are. The check leaves out
+the capture clock's insertion delay at the flop, which adds to the margin,
+and the setup time of the SE pin, which takes from it. Run ``route9`` gave
+the following falling arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Pins
+     - Count
+     - Latest fall (ps)
+     - Window (ps)
+     - Margin (ps)
+   * - clk_est
+     - scan flop SE
+     - 11,836
+     - 3,494.3
+     - 3,555.6
+     - 61.3
+   * - clk_est
+     - clock gate SE
+     - 53
+     - 3,360.8
+     - 3,555.6
+     - 194.7
+   * - clk_est
+     - OCC A synchronizer
+     - 1
+     - 3,235.3
+     - 3,555.6
+     - 320.2
+   * - clk_smp
+     - scan flop SE
+     - 4,297
+     - 3,494.5
+     - 4,069.0
+     - 574.5
+   * - clk_smp
+     - clock gate SE
+     - 40
+     - 3,396.6
+     - 4,069.0
+     - 672.4
+   * - clk_smp
+     - OCC B synchronizer
+     - 1
+     - 3,220.9
+     - 4,069.0
+     - 848.1
+   * - pclk
+     - scan flop SE
+     - 701
+     - 3,494.0
+     - 8,138.0
+     - 4,644.0
+
+The latest fall reaches a clk_est scan flop in the estimator's
+configuration port 994 ps after the port, through ten buffers. The rising
+edge is held to one scan_clk period and arrives by 3,533.4 ps, with at
+least 6,466 ps of margin. scan_en also reaches eight SRAM enable pins, the
+chip enables of the six single-port SRAMs and both enables of the FIFO,
+where the fall arrives by 3,451.4 ps. These pins are reported but not
+judged.
 
 scan_en must therefore stay low for at least 8 cycles of clk_smp and the
 high phase of the scan_clk pulse, about 13.1 ns at 100 MHz. scan_clk must be

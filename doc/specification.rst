@@ -1254,12 +1254,15 @@ as well.
 Floorplan
 ---------
 
-The core is 161.46 um by 242.19 um (2,990 sites by 897 rows), a 1.5:1
-rectangle with the long edge west, and the die is 165.456 um by 248.13 um
-(41,054 um2), with 1.998 um of die edge east and west and 2.97 um north and
-south. The routed design of run ``route8`` held 22,056 um2 of cells, taps
-and SRAMs, which fill this core to 56.4%. Utilization is a floor of 56%,
-because a larger core costs die area in each of the four copies.
+The core is 159.678 um by 239.49 um (2,957 sites by 887 rows), a 1.5:1
+rectangle with the long edge west, and the die is 163.674 um by 245.43 um
+(40,171 um2), with 1.998 um of die edge east and west and 2.97 um north and
+south. Utilization is a floor of 56%, because a larger core costs die area
+in each of the four copies. Release 1.0 had a core of 161.46 um by
+242.19 um, which its routed cells, taps and SRAMs (run ``route9``,
+22,055 um2) filled to 56.4%. Release 1.1 clocks its SRAMs and many
+registers through gates and builds its clock trees with about 1,900 fewer
+cells, so its core is 2.2% smaller to keep the same share.
 
 Every SRAM is placed against a core edge with its pins facing the logic.
 Places are in um from the core's south-west corner, and the flow finds the
@@ -1274,31 +1277,31 @@ north and east edges from the core, so the same script serves any outline.
      - Pins face
    * - Transmit history A
      - fakeram_256x64
-     - x 0 to 16.72, y 200.12 to 242.12
+     - x 0 to 16.72, y 197.43 to 239.43
      - east (mirrored)
    * - Transmit history B
      - fakeram_256x64
-     - x 0 to 16.72, y 158.02 to 200.02
+     - x 0 to 16.72, y 155.33 to 197.33
      - east (mirrored)
    * - Estimator FIFO
      - fakeregfile_64x64
-     - x 64.30 to 72.66, y 214.13 to 242.13
+     - x 64.30 to 72.66, y 211.40 to 239.40
      - west
    * - Ring A
      - fakeram_256x64
-     - x 144.64 to 161.36, y 200.12 to 242.12
+     - x 142.86 to 159.58, y 197.43 to 239.43
      - west
    * - Ring B
      - fakeram_256x64
-     - x 144.64 to 161.36, y 158.02 to 200.02
+     - x 142.86 to 159.58, y 155.33 to 197.33
      - west
    * - Window sums
      - fakeram7_128x64
-     - x 144.64 to 161.36, y 136.33 to 157.93
+     - x 142.86 to 159.58, y 133.64 to 155.24
      - west
    * - Solver workspace
      - fakeram7_128x64
-     - x 144.64 to 161.36, y 59.24 to 80.84
+     - x 142.86 to 159.58, y 59.24 to 80.84
      - west
 
 Stacked SRAMs keep 0.096 um, two M4 tracks, between them. The lowest
@@ -1317,10 +1320,10 @@ be over 65% dense.
      - Place (um from the core's south-west corner)
      - Density, ``route9``
    * - Sample path, around the history SRAMs
-     - x 0 to 64, y 19 to 243
+     - x 0 to 64, y 19 to 239
      - 46.9%
    * - MAC lanes, pre-products, hold register, window unit
-     - x 64 to 134, y 77 to 243
+     - x 64 to 134, y 77 to 239
      - 56.4%
    * - LDL solver, coefficient handshake
      - x 64 to 134, y 19 to 77

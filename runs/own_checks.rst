@@ -72,6 +72,31 @@ committed.
        ``5_3_fillcell.odb`` removed; the same with detailed routing cut to
        one iteration
      - FLW-0940 (input missing); FLW-0941 with 9 routing violations left
+   * - ``flow/eco.tcl``, SPEF names and flat names
+     - ``route9``'s routed database with the clone rename taken out; the
+       same database with an instance renamed ``stray_gate/u_icg``
+     - ``FLW-0949 eco: 20 names of 5_4_eco_before.spef not found in the
+       design at corner slow``; FLW-0948 naming the stray instance
+   * - ``scripts/scan_en_window.tcl``
+     - ``route9``'s final database with every window scaled to 0.95
+       (``SCAN_EN_WINDOW_SCALE``); the same with a SPEF cut to its header
+       and one net
+     - ``scan_en_window: FAIL 1 of 14 arrivals outside their windows``
+       (the clk_est scan flops 116.5 ps outside); 455 of 17,838 pins on the
+       scan_en network named as read without parasitics
+   * - ``scripts/compare_rtl.py``
+     - A copy of the RTL with rx_out_tdata[0] inverted; the same bit
+       inverted only while rx_out_tvalid is low, which the testbench
+       passes; yosys left off the PATH; a 1 s time-out
+     - ``compare_rtl: FAIL`` at the first clk_smp line in 12 of 12 runs,
+       in both copies; ``FAIL, yosys is not installed``; ``FAIL ... bench
+       timed out after 1 s``
+   * - ``scripts/power_breakdown.py``
+     - ``route9``'s sign-off folder with the activity file missing, an
+       unparsed line in the instance table and in the activity file, the
+       report's total raised by 0.15 mW, 0.2 mW moved between classes, and
+       the netlist cut twice
+     - A message and exit 1 on each of the seven inputs
    * - ``flow/route_fix.tcl``
      - ``route3``'s ECO database with ``ROUTE_FIX_NETS`` naming a net that
        does not exist
