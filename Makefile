@@ -305,6 +305,15 @@ place-timing:
 	TIMING_ODB=$(OUT)/place.odb TIMING_SDC=constraints/$(DESIGN)_func.sdc \
 	  openroad -no_init -exit -threads $(THREADS) scripts/place_timing.tcl | tee $(OUT)/place_timing.log | grep -E "^(timing|path):"
 
+# Power before routing, with the pin activity of an earlier sign-off run; SRAM clock pins keep their old
+# activity, so gating them is credited by hand from the power record
+POWER_ODB ?= $(OUT)/cts.odb
+POWER_ACTIVITY ?= $(abspath $(BUILD))/signoff/$(DESIGN)/activity/activity.tcl
+.PHONY: power-estimate
+power-estimate:
+	POWER_DB=$(POWER_ODB) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(abspath constraints)/$(DESIGN)_func.sdc \
+	  POWER_OUT=$(OUT)/power_estimate.tsv openroad -no_init -exit scripts/power_estimate.tcl
+
 # Hand-off views
 include flow/views.mk
 
