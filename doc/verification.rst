@@ -126,8 +126,9 @@ because its line reads the same as three default arms that are reached.
 Own checks outside the bench
 ----------------------------
 
-These cover what the sign-off tool does not measure. They run on the layout
-and are built with the clock trees.
+These cover what the sign-off tool does not measure. All of them but the
+RTL output comparison run on the layout, and ``make own-checks`` runs them
+all after sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,20 @@ and are built with the clock trees.
      - Utilisation, region density at most 65%, keep-outs, pin sides, macro
        orientation, routing layers, chain count
      - B3
+   * - scan_en window
+     - The latest scan_en arrival at SS with the late derate and sign-off's
+       parasitics, from the port (input delay included) to every SE pin of
+       the scan flops and clock gates and to each OCC's synchronizer, lies
+       within the window from scan_en's fall to that OCC's first capture
+       pulse (four periods of its fast clock; eight clk_smp periods for the
+       pclk flops)
+     -
+   * - RTL output comparison
+     - Every output port of the working tree's RTL equals release 1.0's
+       (commit 4849972) on every rising edge of its clock in all twelve
+       bench runs, whether valid or not, with scan_out on every scan_clk
+       edge
+     -
 
 Netlist simulation
 ------------------
