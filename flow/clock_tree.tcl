@@ -122,18 +122,21 @@ proc retime {} {
 # Put a buffer between a net's driver and all of its loads, by odb. insert_buffer finds a net through
 # the timer by name, and misses names with a slash that the builder gives to the nets of cloned gates
 # (clonenet_1_u_smp/u_timer/slot_clk: RSZ-3001).
-proc pad_buffer {net master x y} {
+proc pad_buffer {net master x y {loads {}}} {
   set block [ord::get_db_block]
   set index 0
   while {[$block findInst clock_pad_$index] ne "NULL"} { incr index }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_pad_$index]
   set below [odb::dbNet_create $block clock_pad_$index]
   $below setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $below
+  if {![llength $loads]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $below
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $below

@@ -73,9 +73,36 @@ proc pad_net {net clock target step} {
     }
     return 1
   }
+
+  # Registers straight on a net that also feeds deeper buffers get a pad of their own. Without dummy
+  # loads the builder leaves a few such registers one level up, where the branches below hide them:
+  # 12 of them came 30 to 50 ps before the latest clk_est register at the tree stage.
+  set direct {}
+  set direct_latest ""
+  set deeper 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      incr deeper
+      continue
+    }
+    set key [$inst getName]/[[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock] || ![info exists latency($key)]} continue
+    lappend direct $iterm
+    if {$direct_latest eq "" || $latency($key) > $direct_latest} { set direct_latest $latency($key) }
+  }
   set padded 0
+  set pad NULL
+  if {$deeper && [llength $direct] && [string match BUF* [master_of $driver]] &&
+      $target - $direct_latest >= 0.75 * $stage} {
+    lassign [inst_center [$driver getInst]] x y
+    set pad [pad_buffer $net [master_of $driver] $x $y $direct]
+    incr padded
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
+    if {$inst eq $pad} continue
     if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
       set below [output_net $inst]
       if {$below ne "NULL"} {
