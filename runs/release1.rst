@@ -113,6 +113,15 @@ must time output hold flat or keep that margin.
 Not checked
 -----------
 
+- Sign-off's rtl check proves the next state of 51,223 of its 51,244
+  compare points. The other 21, ring registers of the constant-term lanes
+  (``u_est.u_const.u_pair.g_lane[0].u_lane.ring[434]`` and 20 more), rest
+  on 64 random runs of 20,000 cycles with no difference, which the check
+  notes as "not a full proof".
+- Sign-off's drc check ran the deck on 85 of the die's 425 windows of
+  about 10 um, drawn by its default seed. The runs with other seeds are in
+  the section DRC windows below.
+
 - The views and the release run were made on the two-pass build; the
   rebuild from empty gave the same sign-off figures and was not read
   again by them.
