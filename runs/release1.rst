@@ -132,3 +132,35 @@ Not checked
 - The Liberty models are judged against flat slack without on-chip
   variation, and output hold is not judged.
 - In a clean clone outside this workspace the lock check reads N/A.
+
+DRC windows
+-----------
+
+The drc check clips the die into 17 by 25 windows of 9.73 um by 9.93 um and
+runs the deck on 85 of them, drawn by the seed. To see how many windows
+different seeds reach, 52 seeds (0 to 51) were started on ``route9``'s GDS
+with ``signoff run signoff/wrangel_tlc.toml --only drc --seed N`` and
+stopped once the windows were clipped, and the windows of each draw were
+read from its clipped GDS files. Together the 52 draws reached 369 of the
+425 windows, and the last 30 seeds added 17. The seeds that add most to
+the default draw were then run in full, each on three cores in 16 to 18
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds run in full
+     - Windows checked together
+     - Result
+   * - 0 (the default), 1, 2, 3, 22, 50, 33, 5, 44, 42, 43, 38
+     - 355 of 425
+     - every run passed, 0 markers outside the rules that stock blocks
+       break (16 to 19 such rules, 33,008 to 36,627 markers a run, not
+       judged)
+
+The 70 windows left unchecked lie mostly over the two SRAM columns, the
+transmit history at the west edge above y = 149 um and the estimator's
+SRAMs at the east edge above y = 119 um, where the black-box SRAMs leave
+little but their pins to check, and a few lie along the south edge. The
+draws favour windows with cells in them, and 56 windows were not drawn by
+any of the 52 seeds, so no set of seeds tried here checks every window.
