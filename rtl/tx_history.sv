@@ -41,7 +41,9 @@ module tx_history (
   logic next_bank;
   logic next_half;
 
-  logic [1:0] source_c1;
+  // Keep the selection in its RTL encoding. Behind its gate, synthesis took it for a state machine and
+  // recoded it in three bits, which the equivalence check against the RTL cannot pair.
+  (* fsm_encoding = "none" *) logic [1:0] source_c1;
   logic [31:0] register_c1;
   logic bank_c1;
   logic half_c1;
