@@ -249,6 +249,12 @@ of the testbench's sustained workload run (run ``route9``).
      - 1.4 mW
      - 5.7 mW
 
+The candidate layout of release 1.1 (run ``route10``, not signed off) draws
+65.8 mW at the same workload, 263.4 mW for four instances: 3.2 mW of the
+SRAMs' typical views, the same 11.9 mW of the specification's SRAM figures,
+12.0 mW in the clock trees and 1.4 mW of leakage. Its static IR drop is
+0.61% on VDD and 0.67% on VSS.
+
 The two SRAM rows are separate parts of the total and do not overlap. The
 first is the power that the kit's typical views charge, about 2.69 pJ on
 every rising edge of each SRAM clock, whatever its enables. The second is

@@ -254,3 +254,13 @@ Runs
      - 0, SIGNOFF PASS
      - 18,150
      - route9.rst
+   * - route10
+     - 8e9528f (flow of 27f5bd2)
+     - power recovery of release 1.1: SRAM and register gates, a tree without dummy loads and with 16-register leaves, the core 2.2% smaller (die 40,170.5 um2); one clean make signoff; power 65.8 mW against 96.9
+     - +10.16 (SS, all clocks)
+     - 0
+     - +6.72 ps FF, every mode
+     - 0
+     - 0, SIGNOFF FAIL on the rtl check's register pairing
+     - 17,802
+     - route10.rst

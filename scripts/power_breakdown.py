@@ -66,7 +66,7 @@ CLOCK_GATES = "Clock gates"
 OTHER = [
     ("Hold buffers", re.compile(r"hold\w*")),
     ("Port buffers", re.compile(r"(input|output)\d+|input_scan_in_\w+|scan_out_buffer_\w+")),
-    ("Repair buffers, top level", re.compile(r"(place|wire|load_slew|rebuffer|max_length)\d+")),
+    ("Repair cells, top level", re.compile(r"(place|wire|load_slew|rebuffer|max_length|clone|split)\d+")),
     ("Taps, fill and decap", re.compile(r"(PHY_EDGE_ROW|TAP_TAPCELL_ROW|FILLER)_\w+")),
 ]
 UNITS = SAMPLE_PATH + ESTIMATOR + CONTROL + CLOCK_TREE + [(CLOCK_GATES, None)] + OTHER

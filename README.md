@@ -11,100 +11,109 @@ eight sub-blocks, and solves for eight complex coefficients with an LDL
 solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs, and the modem places it four times.
 
+Release 1.1 cuts the power of release 1.0 at the workload from 96.9 mW to
+65.8 mW (TT, sign-off's figure), and outside the SRAMs from 61.0 to
+50.8 mW, against targets of 85.0 and 55.0 mW. Each SRAM port is clocked
+through its own gate on its enable, 1,618 quiet registers sit behind new
+clock gates, and the clock trees lose their dummy loads and half their
+leaf buffers. Its candidate design, commit 8e9528f (flow of 27f5bd2), was
+laid out as run `route10` by one `make signoff` in a clean clone with
+`build/` linked to an empty folder, in 2 h 10 min. **Release 1.1 is not
+signed off.** Sign-off ended in SIGNOFF FAIL on its rtl check alone: the
+68 outputs are proved equal to the RTL, but synthesis recoded the history
+unit's source selection (`u_smp.u_hist.source_c1`) as a three-bit state
+machine once it sat behind its gate, and the check cannot pair it. Every
+other check and `make own-checks` passed. The RTL now keeps that encoding
+(commit b500074), which synthesis confirms, and no layout of it has been
+built. The two rtl items stand in `signoff/pending` (`runs/route10.rst`,
+`runs/release1_1.rst`).
+
 Release 1.0 is the design of commit 4849972 (RTL, constraints and flow),
 with its documents up to commit 0828983; the repository keeps no tag, so
-the release is named by these commits. Its layout is run `route9`, made by
-`make signoff` in a clean clone with `build/` linked to an empty folder.
-The sign-off command ends in SIGNOFF PASS on it, with the die-area goal
-met, and `make own-checks` passes in every mode and corner. A single
-`make signoff` from an empty folder at commit 370c0bf repeated it with
-the same figures in 2 h 26 min
-(`runs/route9.rst`, `runs/release1.rst`).
+the release is named by these commits. Its layout is run `route9`, signed
+off with SIGNOFF PASS and passing own checks (`runs/route9.rst`,
+`runs/release1.rst`). To rebuild it, check out 4849972 in a clean clone,
+link `build/` to an empty folder, copy the locked files in and run
+`make signoff`; about 2 h 26 min at 12 threads.
 
-![Routed layout (route9): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
+    git clone REPOSITORY wrangel && cd wrangel && git checkout 4849972
+    ln -s /var/cache/EMPTY_FOLDER build
+    make signoff
+
+![Routed layout (route10): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
 Figures come from the runs named, each with its record under `runs/`.
 Every figure that rests on the SRAMs' typical-only views is an estimate.
+The views charge about 2.69 pJ on every SRAM clock edge whatever the
+enables, so the SRAM figures of 1.0 overstate an idle SRAM and the 20.9 mW
+that the SRAM gates save on these views is less on silicon.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | route9 (1.0, 4849972) | route10 (1.1 candidate, 8e9528f) |
 |---|---|---|---|
-| Sustained rate | 4.0 clk_smp cycles a sample | 4.0 | route9 sign-off, 4849972 |
-| Receive in to out | at most 40 clk_smp cycles | 35 (workload), 38 (gaps) | route9 sign-off, 4849972 |
-| New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | route9 sign-off, 4849972 |
-| FIFO overflows in the workload | 0 | 0 | route9 sign-off, 4849972 |
-| Line and branch coverage | 90% | 99.8%, 99.7% | route9 sign-off, 4849972 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors are argued equivalent in the verification plan, not proved | route9 sign-off, 4849972 |
-| Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 synthesized; 134,167 placed (with scan, trees and repair) | route9, 4849972 |
-| Die area (goal) | at most 41,400 um2 | 41,054.6 um2 (165.456 by 248.13 um) | route9 sign-off, 4849972 |
-| Utilization (floor) | at least 56% | 56.4% (cells, taps and SRAMs over the core) | route9 sign-off, 4849972 |
-| Region density after global placement | at most 65% | 56.4% (MAC lanes) | route9, 1317d5d |
-| Global route overflow | 0 | 0 (17.20% of resources used) | route9, 1317d5d |
-| Routing violations, DRC deck | 0 | 0, 0 (the deck on 85 of the die's 425 windows) | route9 sign-off, 4849972 |
-| Setup, every mode and corner | WNS 0 | +20.64 ps at SS (SRAM read path, an estimate) | route9 sign-off, 4849972 |
-| Hold, every mode and corner | WNS 0 | +5.83 ps at FF in func, shift and capture | route9 sign-off, 4849972 |
-| Clock insertion, port to every flop and gate, SS with the late derate | at most 350 ps in every mode | 321.3 ps clk_est, 298.6 ps clk_smp; from scan_clk in shift 309.6 and 320.8 ps | route9 own checks, 4849972 |
-| Register skew, SS, derated, pessimism removed | at most 80 ps in every mode | 67.8 ps clk_est, 60.2 ps clk_smp (43.8 and 45.6 ps at FF) | route9 own checks, 4849972 |
-| Clock slew | at most 60 ps | 40.2 ps | route9 sign-off, 4849972 |
-| Power at the workload, TT | | 96.9 mW (clock 19.9 mW) | route9 sign-off, 4849972 |
-| Static IR drop at the workload | 3% per rail | 2.14% VDD, 1.89% VSS | route9 sign-off, 4849972 |
-| Scan chains | 16, balanced within 10% in each domain | 16 (11 clk_est, 4 clk_smp, 1 pclk), within one flop; shift simulation passes on the final netlist | route9 own checks, 4849972 |
-| SLVT share | at most 25% of cells | 24.0% | route9 own checks, 4849972 |
+| Power at the workload, TT | at most 85.0 mW (1.1) | 96.9 mW | 65.8 mW |
+| Power outside the SRAMs | at most 55.0 mW (1.1) | 61.0 mW | 50.8 mW |
+| SRAMs: typical views, specification's figures | | 24.0 mW, 11.9 mW | 3.2 mW, 11.9 mW |
+| Clock network, flops, other logic | | 19.9, 19.4, 21.6 mW | 12.0, 17.6, 21.3 mW |
+| Sustained rate | 4.0 clk_smp cycles a sample | 4.0 | 4.0 |
+| Receive in to out | at most 40 clk_smp cycles | 35 (workload), 38 (gaps) | 35, 38 |
+| New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | 1,383 |
+| FIFO overflows in the workload | 0 | 0 | 0 |
+| Line and branch coverage | 90% | 99.8%, 99.7% | 99.8%, 99.7% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 | 120,281 |
+| Die area (goal) | at most 41,400 um2 | 41,054.6 um2 | 40,170.5 um2 (163.674 by 245.43 um) |
+| Utilization (floor) | at least 56% | 56.4% | 56.7% |
+| Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) |
+| Setup, every mode and corner | WNS 0 | +20.64 ps at SS | +10.16 ps at SS |
+| Hold, every mode and corner | WNS 0 | +5.83 ps at FF | +6.72 ps at FF |
+| Clock insertion, port to every flop and gate, SS, late derate | at most 350 ps in every mode | 321.3, 298.6 ps; scan_clk 309.6, 320.8 ps | 320.4, 290.5 ps; scan_clk 314.4, 295.2 ps |
+| Register skew, SS, derated, pessimism removed | at most 80 ps in every mode | 67.8, 60.2 ps | 62.0, 59.6 ps |
+| Clock slew | at most 60 ps | 40.2 ps | passes (sign-off's clocks check) |
+| Static IR drop at the workload | 3% per rail | 2.14% VDD, 1.89% VSS | 0.61%, 0.67% |
+| Scan chains | 16, balanced within 10% in each domain | 16, shift simulation passes | 16, shift simulation passes |
+| SLVT share | at most 25% of cells | 24.0% | 24.0% |
+| scan_en window, worst margin (SS, late derate) | inside the capture window | 61.3 ps | 69.4 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL on rtl, 27 passed |
 
-The tree's level figures are allocations for building it, and the clock
-report prints them without judging them. On `route9` at SS the clk_est
-gates lie within 24.1 ps (allocation 30.8) and the clk_smp gates within
-37.4 ps, and the leaf buffers within 62.5 and 65.8 ps (allocation 55.4).
-The port buffer, OCC gate and mux take 87.6 and 80.0 ps (allocation
-100), and in shift scan_clk takes 102.0 ps to the clk_smp OCC's output,
-since its port sits under the estimator's OCC. The pads below the trunk
-are set on placement estimates, and on routed wires the registers spread
-about 17 ps more than the tree stage estimated, so the leaf buffers above
-them part by as much (`runs/route8.rst`). On clk_smp the tree builder
-cloned the slot timer's clock gate to the north edge, and the one gate
-tap that serves the gate, its clone and the filter's gates spans 200 um
-through two relays, so its far end comes 12 ps after the other taps
-(`runs/route9.rst`, `doc/clocking.rst`). The register
-figures, which are the targets, are met.
-
-The cell count is 2.3 times the specification's estimate of 52,000 at
-every lane count from 6 to 10. The specification's size table gives the
-count per unit at L = 6, and `runs/synth1_lane_count.rst` why L = 6 was
-chosen.
+The scan_en window counts from the scan_clk edge that scan_en's input
+delay of 2.5 ns refers to, and leaves out the capture clock's insertion at
+the flop (in its favour) and the SE setup time (against it). Sign-off's
+rtl check on route9 proved 51,223 of 51,244 compare points and left 21
+ring registers of the constant-term lanes on 64 random runs of 20,000
+cycles, which it notes as not a full proof.
 
 ## Status
 
-Closed: the specification, reference model and cases, the full RTL at
-L = 6 (frozen, `runs/freeze.rst`, with one later change that removes seven
-register pairs synthesis had merged), the testbench with twelve runs that
-all pass, coverage in CI, the constraints for func, shift and capture, and
-the flow from synthesis through scan, clock trees, routing, an ECO stage,
-a stage that routes named nets again, a stage that slows the launch of
-short paths by one threshold-voltage flavour in each mode, and a stage
-that buffers the last short paths from input ports, to a filled GDS on
-the outline at 56%. The whole sign-off run ends in SIGNOFF PASS: rtl, DRC,
-LVS with metal traced to pins, equivalence, crossings, the testbench on
-the final netlist, power, IR drop, electrical rules, clocks, parasitics,
-routing, the die-area goal, and setup and hold in every mode and corner.
-The own checks pass: the four-state reset simulation, the OCC pulse
-simulation on RTL and with routed delays at SS and FF, the netlist check
-of the OCC clocking, the shift simulation through all 16 chains, and the
-clock report in func, shift and capture at SS and FF. `signoff/pending`
-is empty.
+Closed in 1.1: the power record of 1.0 (`runs/power1.rst`), the SRAM and
+register gates, the tree changes, the smaller core, the ECO's SPEF names
+(`runs/eco3.rst`), the scan_en window and the RTL output comparison
+against 1.0 among the own checks, the hand-off views of route10 read back
+(`make views`, PASS), and CI at commit 52d5879 (PASS in 9 min 46 s in a
+clean clone with an empty HOME, beside the layout run).
 
-Open, none of it judged by a bar:
+Open:
 
-- The tree's level split overruns its allocation at the clk_smp gates and
-  at the leaf buffers of both trees (figures above). Closing it would need
-  a clock ECO that sets the pads on routed parasitics, which is not built.
-- Three mutants survive, argued equivalent but not proved; the tool's own
-  proof is undecided at its time limit.
+- Release 1.1 is not signed off (above). The next step is one
+  `make signoff` from an empty folder at the current commit, then
+  `signoff run --release`, `make views` and the README's figures.
+- Mutants 25 (the FIFO word's rounding) and 29 (the receive delay's
+  in_flight held at 0) survive route10's draw, with the three survivors of
+  1.0's draw argued equivalent in the verification plan but not proved.
+  The testbench is locked, so none has gained a test.
+- The drc deck has not checked every window: on route9, twelve seeds
+  covered 355 of 425, and 56 windows, mostly over the SRAM columns, came
+  in none of 52 draws (`runs/release1.rst`). On route10 only the default
+  85 were checked.
+- The tree's level figures are allocations and are printed, not judged,
+  and a clock ECO on routed parasitics is not built.
 - The trunk's nets are on a 96 nm rule, since double width is illegal on
   ASAP7's M6 and M7, and sign-off's extraction gives no credit for the
   width.
-- The Liberty views carry no on-chip variation and give output hold 13 to
-  28 ps more slack than flat timing without derates (`make views`, below).
+- The Liberty views carry no on-chip variation and give output hold more
+  slack than flat timing, so the top must time output hold flat or keep
+  the read-back's margin.
 - In a clean clone outside this workspace the sign-off command's lock
   check has nothing to compare with and reads N/A.
 
@@ -189,6 +198,11 @@ Own checks outside the sign-off tool, for what it does not measure:
     CHECK_ODB=... openroad -exit scripts/check_occ_clocking.tcl
     make clock-report                   insertion, register skew, SLVT share, utilization; level figures
     ODB=... openroad -python -exit scripts/clock_layers.py   clock wire by layer (a report)
+    make scan-en-window                 scan_en arrival at every SE pin and OCC synchronizer against the capture window
+    make compare-rtl                    every output of the RTL against release 1.0's, on every bench run
+    make power-estimate                 power before routing, with an earlier run's activity
+    python3 scripts/power_breakdown.py  power by unit, class, SRAM, clock gate and quiet register (a report)
+    scripts/compare_releases.py         two runs' sign-off figures side by side (a report)
 
 ## Documents
 
