@@ -49,7 +49,8 @@ The RTL now keeps source_c1 in its own encoding
 (``(* fsm_encoding = "none" *)``). A synthesis of that RTL gives
 ``source_c1[0]`` and ``source_c1[1]`` again. No layout of it has been
 built, so the rtl rows stand in ``signoff/pending`` and release 1.1 is not
-signed off.
+signed off. ``signoff run signoff/wrangel_tlc.toml --only rtl`` on this
+layout with that list gives the same two items and ``open: rtl``.
 
 Results against release 1.0
 ---------------------------
