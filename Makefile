@@ -256,6 +256,25 @@ own-checks:
 	  for log in fourstate occ_rtl occ_routed occ_clocking scan_shift clock_report scan_en_window compare_rtl; do tail -n 3 $(OUT)/own_$$log.log | sed "s/^/own-checks: $$log: /"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; echo "own-checks: PASS"
 
+# drc windows: sign-off's drc check runs the deck on a fifth of the die's windows, drawn by its seed.
+# Seeds that together draw every window are chosen from the command's own draw on the final
+# database, each is run by the command with a folder of its own, and the windows that the runs checked
+# are counted from their clipped files. It needs a finished sign-off folder; it rebuilds nothing.
+DRC_SEEDS_LAST ?= 19999
+DRC_SEED_JOBS ?= 4
+DRC_SEED_CORES ?= 3
+DRC_SEEDS := $(abspath $(BUILD))/drc_seeds
+.PHONY: drc-seeds
+drc-seeds:
+	test -r $(abspath $(BUILD))/signoff/$(DESIGN)/routing/shapes.tsv || { echo "drc-seeds: FAIL, no sign-off folder; run make signoff first"; exit 1; }
+	mkdir -p $(DRC_SEEDS)
+	/opt/eda/bin/python3 scripts/drc_seed_cover.py predict $(abspath $(BUILD))/signoff/$(DESIGN) $(RESULTS)/6_final.gds \
+	  0 $(DRC_SEEDS_LAST) $(DRC_SEEDS)/seeds.tsv
+	grep -v '^#' $(DRC_SEEDS)/seeds.tsv | cut -f1 | xargs -P $(DRC_SEED_JOBS) -I SEED sh -c \
+	  'signoff run signoff/$(DESIGN).toml --only drc --seed SEED -j $(DRC_SEED_CORES) --out $(DRC_SEEDS)/seed_SEED > $(DRC_SEEDS)/seed_SEED.log 2>&1; tail -n 1 $(DRC_SEEDS)/seed_SEED.log'
+	/opt/eda/bin/python3 scripts/drc_seed_cover.py check $(RESULTS)/6_final.gds \
+	  $$(grep -v '^#' $(DRC_SEEDS)/seeds.tsv | cut -f1 | sed 's|.*|&=$(DRC_SEEDS)/seed_&|')
+
 # CI: the flow through global placement, with the supply check on the floorplan beside global placement
 ci-flow:
 	$(MAKE) --no-print-directory GRID_CHECK_IN_FLOORPLAN=0 floorplan
