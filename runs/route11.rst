@@ -146,7 +146,33 @@ them, and it is met by 4.5 mW. The worst setup path at SS is again an SRAM
 read path, which rests on the typical views with a 10% derate, so it is an
 estimate.
 
-OWN_CHECKS_TABLE
+The own checks on the final database, at SS and FF in func, shift and
+capture (``make own-checks``, PASS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route10
+     - route11
+   * - Insertion, port to every flop and gate, SS
+     - 320.4 ps clk_est, 290.5 ps clk_smp
+     - 322.0 ps clk_est, 304.0 ps clk_smp
+   * - Register skew, SS and FF
+     - 62.0 and 59.6 ps, 43.5 and 37.0 ps
+     - 63.5 and 65.3 ps, 42.5 and 40.3 ps
+   * - SLVT share
+     - 24.0%
+     - 24.0%
+   * - scan_en window, worst margin (clk_est scan flops)
+     - 69.4 ps
+     - 117.4 ps
+   * - OCC simulations, OCC clocking, shift through 16 chains, four-state
+     - pass
+     - pass
+   * - RTL outputs against 4849972, 12 bench runs
+     - identical, 337,483 lines each side
+     - identical, 337,483 lines each side
 
 Power by unit
 -------------

@@ -264,3 +264,13 @@ Runs
      - 0, SIGNOFF FAIL on the rtl check's register pairing
      - 17,802
      - route10.rst
+   * - route11
+     - 864ee3d
+     - release 1.1: route10's design with the history selection kept in its RTL encoding; one clean make signoff, then --release; power 65.6 mW
+     - +20.77 (SS, all clocks)
+     - 0
+     - +5.31 ps FF, every mode
+     - 0
+     - 0, SIGNOFF PASS (deck on 85 of 425 windows)
+     - 17,786
+     - route11.rst

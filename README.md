@@ -12,21 +12,20 @@ solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs, and the modem places it four times.
 
 Release 1.1 cuts the power of release 1.0 at the workload from 96.9 mW to
-65.8 mW (TT, sign-off's figure), and outside the SRAMs from 61.0 to
-50.8 mW, against targets of 85.0 and 55.0 mW. Each SRAM port is clocked
+65.6 mW (TT, sign-off's figure), and outside the SRAMs from 61.0 to
+50.5 mW, against targets of 85.0 and 55.0 mW. Each SRAM port is clocked
 through its own gate on its enable, 1,618 quiet registers sit behind new
 clock gates, and the clock trees lose their dummy loads and half their
-leaf buffers. Its candidate design, commit 8e9528f (flow of 27f5bd2), was
-laid out as run `route10` by one `make signoff` in a clean clone with
-`build/` linked to an empty folder, in 2 h 10 min. **Release 1.1 is not
-signed off.** Sign-off ended in SIGNOFF FAIL on its rtl check alone: the
-68 outputs are proved equal to the RTL, but synthesis recoded the history
-unit's source selection (`u_smp.u_hist.source_c1`) as a three-bit state
-machine once it sat behind its gate, and the check cannot pair it. Every
-other check and `make own-checks` passed. The RTL now keeps that encoding
-(commit b500074), which synthesis confirms, and no layout of it has been
-built. The two rtl items stand in `signoff/pending` (`runs/route10.rst`,
-`runs/release1_1.rst`).
+leaf buffers. Release 1.1 is the design of commit 864ee3d, laid out as run
+`route11` by one `make signoff` in a clean clone with `build/` linked to
+an empty folder (4 h 42 min to the verdict at 12 threads): **SIGNOFF PASS**
+with 28 checks, `make own-checks` PASS, and `signoff run --release` PASS
+with 29 checks (`runs/route11.rst`, `runs/release1_1.rst`). Its documents
+and the sign-off record follow in later commits. Two parts of the release
+work are not met: the hand-off views' read-back fails on one figure (the
+APB inputs' setup at SS, 12.49 ps optimistic against a tolerance of
+10 ps), and the drc deck has checked 85 of the die's 425 windows (the 30
+seeds that reach all of them are known, and 29 are not run).
 
 Release 1.0 is the design of commit 4849972 (RTL, constraints and flow),
 with its documents up to commit 0828983; the repository keeps no tag, so
@@ -40,7 +39,7 @@ link `build/` to an empty folder, copy the locked files in and run
     ln -s /var/cache/EMPTY_FOLDER build
     make signoff
 
-![Routed layout (route10): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
+![Routed layout (route11, drawn by make picture from its final database): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
@@ -50,32 +49,32 @@ The views charge about 2.69 pJ on every SRAM clock edge whatever the
 enables, so the SRAM figures of 1.0 overstate an idle SRAM and the 20.9 mW
 that the SRAM gates save on these views is less on silicon.
 
-| Target | Specification | route9 (1.0, 4849972) | route10 (1.1 candidate, 8e9528f) |
+| Target | Specification | route9 (1.0, 4849972) | route11 (1.1, 864ee3d) |
 |---|---|---|---|
-| Power at the workload, TT | at most 85.0 mW (1.1) | 96.9 mW | 65.8 mW |
-| Power outside the SRAMs | at most 55.0 mW (1.1) | 61.0 mW | 50.8 mW |
+| Power at the workload, TT | at most 85.0 mW (1.1) | 96.9 mW | 65.6 mW |
+| Power outside the SRAMs | at most 55.0 mW (1.1) | 61.0 mW | 50.5 mW |
 | SRAMs: typical views, specification's figures | | 24.0 mW, 11.9 mW | 3.2 mW, 11.9 mW |
-| Clock network, flops, other logic | | 19.9, 19.4, 21.6 mW | 12.0, 17.6, 21.3 mW |
+| Clock network, flops, other logic | | 19.9, 19.4, 21.6 mW | 11.8, 17.6, 21.1 mW |
 | Sustained rate | 4.0 clk_smp cycles a sample | 4.0 | 4.0 |
 | Receive in to out | at most 40 clk_smp cycles | 35 (workload), 38 (gaps) | 35, 38 |
 | New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | 1,383 |
 | FIFO overflows in the workload | 0 | 0 | 0 |
 | Line and branch coverage | 90% | 99.8%, 99.7% | 99.8%, 99.7% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 | 120,281 |
+| Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 | 120,296 |
 | Die area (goal) | at most 41,400 um2 | 41,054.6 um2 | 40,170.5 um2 (163.674 by 245.43 um) |
 | Utilization (floor) | at least 56% | 56.4% | 56.7% |
 | Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) |
-| Setup, every mode and corner | WNS 0 | +20.64 ps at SS | +10.16 ps at SS |
-| Hold, every mode and corner | WNS 0 | +5.83 ps at FF | +6.72 ps at FF |
-| Clock insertion, port to every flop and gate, SS, late derate | at most 350 ps in every mode | 321.3, 298.6 ps; scan_clk 309.6, 320.8 ps | 320.4, 290.5 ps; scan_clk 314.4, 295.2 ps |
-| Register skew, SS, derated, pessimism removed | at most 80 ps in every mode | 67.8, 60.2 ps | 62.0, 59.6 ps |
+| Setup, every mode and corner | WNS 0 | +20.64 ps at SS | +20.77 ps at SS |
+| Hold, every mode and corner | WNS 0 | +5.83 ps at FF | +5.31 ps at FF |
+| Clock insertion, port to every flop and gate, SS, late derate | at most 350 ps in every mode | 321.3, 298.6 ps; scan_clk 309.6, 320.8 ps | 322.0, 304.0 ps (every mode) |
+| Register skew, SS, derated, pessimism removed | at most 80 ps in every mode | 67.8, 60.2 ps | 63.5, 65.3 ps |
 | Clock slew | at most 60 ps | 40.2 ps | passes (sign-off's clocks check) |
 | Static IR drop at the workload | 3% per rail | 2.14% VDD, 1.89% VSS | 0.61%, 0.67% |
 | Scan chains | 16, balanced within 10% in each domain | 16, shift simulation passes | 16, shift simulation passes |
 | SLVT share | at most 25% of cells | 24.0% | 24.0% |
-| scan_en window, worst margin (SS, late derate) | inside the capture window | 61.3 ps | 69.4 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL on rtl, 27 passed |
+| scan_en window, worst margin (SS, late derate) | inside the capture window | 61.3 ps | 117.4 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; --release PASS, 29 |
 
 The scan_en window counts from the scan_clk edge that scan_en's input
 delay of 2.5 ns refers to, and leaves out the capture clock's insertion at
@@ -89,23 +88,26 @@ cycles, which it notes as not a full proof.
 Closed in 1.1: the power record of 1.0 (`runs/power1.rst`), the SRAM and
 register gates, the tree changes, the smaller core, the ECO's SPEF names
 (`runs/eco3.rst`), the scan_en window and the RTL output comparison
-against 1.0 among the own checks, the hand-off views of route10 read back
-(`make views`, PASS), and CI at commit 52d5879 (PASS in 9 min 46 s in a
-clean clone with an empty HOME, beside the layout run).
+against 1.0 among the own checks, the rtl check's register pairing
+(source_c1 keeps its encoding), sign-off of route11 with `--record` and
+`--release`, and the hand-off views of route11 built.
 
 Open:
 
-- Release 1.1 is not signed off (above). The next step is one
-  `make signoff` from an empty folder at the current commit, then
-  `signoff run --release`, `make views` and the README's figures.
-- Mutants 25 (the FIFO word's rounding) and 29 (the receive delay's
-  in_flight held at 0) survive route10's draw, with the three survivors of
-  1.0's draw argued equivalent in the verification plan but not proved.
-  The testbench is locked, so none has gained a test.
-- The drc deck has not checked every window: on route9, twelve seeds
-  covered 355 of 425, and 56 windows, mostly over the SRAM columns, came
-  in none of 52 draws (`runs/release1.rst`). On route10 only the default
-  85 were checked.
+- Views read-back FAIL on one figure: at SS in func and capture the
+  Liberty model gives the APB inputs 12.49 ps more setup slack than
+  nominal flat timing (tolerance 10 ps). A top must keep 12.5 ps of margin
+  there or time those inputs flat. The cause is not found.
+- DRC windows: on route11 the deck checked 85 of 425 windows (the default
+  seed). `make drc-seeds` runs the 30 seeds that reach every window, as
+  `scripts/drc_seed_cover.py` picks them from the command's own draw; 29
+  of them are not run (about 17 min each on three cores). On route9,
+  twelve seeds covered 355 of 425 (`runs/release1.rst`).
+- CI at the release commits: see the release record.
+- Mutants 25 (the estimator feed's rounding) and 29 (the receive delay's
+  in_flight held at 0) survive, with 19, 22 and 100 argued equivalent in
+  the verification plan but not proved. The testbench is locked, so none
+  has gained a test.
 - The tree's level figures are allocations and are printed, not judged,
   and a clock ECO on routed parasitics is not built.
 - The trunk's nets are on a 96 nm rule, since double width is illegal on
