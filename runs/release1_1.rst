@@ -50,8 +50,8 @@ Build
      - 30 seeds reach all 425 windows; only the default seed has a finished run in this record
    * - ``.ci/run``, clean clone, empty HOME
      - 5c55f9d
-     - see the README
-     - see the README
+     - about 29 min (20:25 to 20:54), beside two drc seed runs
+     - ``ci: PASS``
 
 The release run, the views and the seed runs read the build of
 ``route11``. Commits after 864ee3d change the sign-off record
@@ -159,8 +159,8 @@ failed on the first file, which does not match seed 186's first window.
 
 The 29 other seeds take about 17 minutes each on three cores. Only
 seed 0, the sign-off run's, is finished in this record, and it passed.
-Seeds 186 and 12434 were started after the sign-off run but did not
-finish in time for this record. So finding 5 of the 1.0 review, that
+Seeds 186 and 12434 were started after the release run and stopped
+unfinished, after 10 of their 85 windows, to give CI the cores. So finding 5 of the 1.0 review, that
 every window be checked at least once, is not met on ``route11``: 85 of
 425 windows are checked. The seed set that reaches every window is known
 and committed as a make target.

@@ -103,7 +103,7 @@ Open:
   `scripts/drc_seed_cover.py` picks them from the command's own draw; 29
   of them are not run (about 17 min each on three cores). On route9,
   twelve seeds covered 355 of 425 (`runs/release1.rst`).
-- CI at the release commits: see the release record.
+- CI (`.ci/run`, clean clone, empty HOME) at 5c55f9d: `ci: PASS` in about 29 min, beside the seed runs. Later commits change documents and the layout picture only.
 - Mutants 25 (the estimator feed's rounding) and 29 (the receive delay's
   in_flight held at 0) survive, with 19, 22 and 100 argued equivalent in
   the verification plan but not proved. The testbench is locked, so none
