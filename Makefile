@@ -336,8 +336,10 @@ power-estimate:
 # Hand-off views
 include flow/views.mk
 
-# Every output of the working tree's RTL against release 1.0's, bit for bit, on every bench run
+# Every output of the working tree's RTL against release 1.0's with the pivot-capture repair applied, bit for bit,
+# on every bench run
 COMPARE_REVISION ?= 4849972
+COMPARE_PATCH ?= tests/compare/pivot_first_repair.patch
 .PHONY: compare-rtl
 compare-rtl:
-	scripts/compare_rtl.py $(COMPARE_REVISION) --work $(abspath $(BUILD))/compare_rtl --threads 2
+	scripts/compare_rtl.py $(COMPARE_REVISION) --reference-patch $(COMPARE_PATCH) --work $(abspath $(BUILD))/compare_rtl --threads 2

@@ -36,6 +36,12 @@ SATURATION_XMOD = 19201
 SATURATION_TX = 256
 SATURATION_PEAKS = [((32767, 32767), (32767, 32767)), ((-32768, -32768), (0, 0)),
                     ((-32768, 32767), (32767, 32767)), ((32767, -32768), (0, 0))]
+PIVOT_JAMMER = 8000
+PIVOT_TX_RMS = 6000
+PIVOT_ENV_SHIFT = 10
+PIVOT_REG_SHIFT = 9
+PIVOT_FLOOR_SHIFT = 12
+PIVOT_CLOSES = 6
 
 
 # signal sources
@@ -69,15 +75,19 @@ def quantize(signal, name):
 
 
 def scene(rng, slots, config, jammer_amplitude=10000.0, tx_rms=4000.0, tx_half_width=40.0,
-          xmod_level=0.03, desired_rms=200.0, noise_rms=20.0, jammer_word=JAMMER_WORD):
-    """Build one receive and transmit stream per slot, with the true cross-modulation."""
+          xmod_level=0.03, desired_rms=200.0, noise_rms=20.0, jammer_word=JAMMER_WORD,
+          envelope_limit=True):
+    """Build one receive and transmit stream per slot, with the true cross-modulation.
+
+    With envelope_limit False the envelope may pass the 8-bit feed limit, where the design
+    saturates it; the receive stream then carries more cross-modulation than the design models."""
     tx = clip_amplitude(ofdm(rng, slots, tx_half_width, tx_rms), 2.75 * tx_rms)
     tx_int = quantize(tx, "tx_ref")
     tx_q = np.array([complex(*s) for s in tx_int])
 
     # true envelope seen by the leakage path
     envelope = np.abs(tx_q) ** 2 / 2.0 ** config.env_shift
-    if np.max(envelope) >= 65408:
+    if envelope_limit and np.max(envelope) >= 65408:
         raise ValueError("envelope reaches the 8-bit feed limit")
     delayed = np.zeros(slots)
     if config.tx_delay < slots:
@@ -415,11 +425,58 @@ samples saturate the envelope byte.""" % (SATURATION_JAMMER, SATURATION_XMOD, SA
     run_case(root, "saturation", config, rx, tx, valid, description, adjust=check)
 
 
+def pivot_floor(root):
+    config = base_config(env_shift=PIVOT_ENV_SHIFT, reg_shift=PIVOT_REG_SHIFT,
+                         floor_shift=PIVOT_FLOOR_SHIFT)
+    slots = PIVOT_CLOSES * 512 + 64
+    parts = scene(np.random.default_rng(10), slots, config, jammer_amplitude=PIVOT_JAMMER,
+                  tx_rms=PIVOT_TX_RMS, envelope_limit=False)
+    valid = [1] * slots
+
+    # every window must put the column-0 pivot below the floor and the others above it
+    lines = ["", "Pivots relative to the mean diagonal (log2):",
+             "%-8s %8s %8s %12s" % ("close", "D_0", "floor", "D_1..8 min")]
+
+    def check(result):
+        if len(result["banks"]) != PIVOT_CLOSES:
+            raise RuntimeError("pivot_floor case has %d closes" % len(result["banks"]))
+        for close, (window, bank) in enumerate(zip(result["windows"], result["banks"])):
+            pivots = []
+            bank_again = model.solve_fixed(window, config.reg_shift, config.floor_shift, pivots)
+            total = model.FLOAT_ZERO
+            for index, (k, l) in enumerate(model.sum_order()):
+                if k == l:
+                    total = model.fmad(total, model.fconvert(int(window[index])), model.FLOAT_ONE, 0)
+            floor = model.fvalue(model.fscale(model.fscale(total, 3), config.floor_shift))
+            values = [model.fvalue(pivot) for pivot in pivots]
+            if bank is None or bank_again is None or len(values) != 9:
+                raise RuntimeError("pivot_floor close %d does not solve" % close)
+            if not (0.0 < values[0] < floor < min(values[1:])):
+                raise RuntimeError("pivot_floor close %d: D_0 %.3g, floor %.3g, D_1..8 from %.3g" %
+                                   (close, values[0], floor, min(values[1:])))
+            mean = floor * 2.0 ** config.floor_shift
+            lines.append("%-8d %8.2f %8.2f %12.2f" % (close + 1, math.log2(values[0] / mean),
+                                                       math.log2(floor / mean),
+                                                       math.log2(min(values[1:]) / mean)))
+
+    description = """
+Pivot floor: the workload's scene with a jammer of amplitude %d, a transmit reference of rms %d,
+ENV_SHIFT %d, REG_SHIFT %d and FLOOR_SHIFT %d, over %d sub-block closes. In every window the
+column-0 pivot D_0 (the jammer power) lies below the floor of 2**-%d of the mean diagonal and the
+pivots D_1 to D_8 lie above it. D_0 needs only to be positive, so every solve succeeds and a new
+set follows every close.""" % (PIVOT_JAMMER, PIVOT_TX_RMS, PIVOT_ENV_SHIFT, PIVOT_REG_SHIFT,
+                                PIVOT_FLOOR_SHIFT, PIVOT_CLOSES, PIVOT_FLOOR_SHIFT)
+    run_case(root, "pivot_floor", config, parts["rx"], parts["tx"], valid, description,
+             adjust=check)
+    with open(os.path.join(root, "pivot_floor", "info.txt"), "a") as handle:
+        handle.writelines(line + "\n" for line in lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     builders = {"workload": workload, "fll": fll, "delay": delays, "nojammer": nojammer,
                 "gaps": gaps, "restart": restart, "pause": pause, "nco": nco,
-                "saturation": saturation}
+                "saturation": saturation, "pivot_floor": pivot_floor}
     default_out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("--out", default=default_out)
     parser.add_argument("cases", nargs="*", default=list(builders),

@@ -863,13 +863,16 @@ module solver
     .gclk    (pivot_clk)
   );
 
+  // The kind of capture gives the column: the PHASE_PIVOT read is the column-0 pivot, and a chain
+  // capture is the pivot of column 1 to 8. The column counter is not used here, since it is
+  // cleared only at the end of PHASE_PIVOT and still holds the previous solve's column at that read.
   always_ff @(posedge pivot_clk) begin
     if (result_ready && result_tag.capture == CAPTURE_PIVOT) begin
       pivot <= result;
-      pivot_first <= column == 4'd0;
+      pivot_first <= 1'b0;
     end else begin
       pivot <= ram_rdata[31:0];
-      pivot_first <= column == 4'd0;
+      pivot_first <= 1'b1;
     end
   end
 

@@ -92,14 +92,21 @@ def tree_sources(design, rtl):
     return sources
 
 
-def extract_reference(revision, folder):
-    """Check out the rtl folder and design list of a revision."""
+def extract_reference(revision, folder, patch=None):
+    """Check out the rtl folder and design list of a revision, with a patch applied if one is given."""
     commit = git("rev-parse", "--verify", f"{revision}^{{commit}}").decode().strip()
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     archive = git("archive", "--format=tar", commit, "rtl")
     subprocess.run(["tar", "-x", "-C", str(folder)], input=archive, check=True)
+    if patch is not None:
+        if not patch.is_file():
+            raise Failure(f"{patch} is missing")
+        applied = subprocess.run(["patch", "-p1", "--forward", "--batch", "-d", str(folder), "-i", str(patch)],
+                                 capture_output=True, text=True)
+        if applied.returncode != 0:
+            raise Failure(f"{patch} does not apply to {revision}: {(applied.stdout + applied.stderr).strip()}")
     design = json.loads(git("show", f"{commit}:design.json"))
     (folder / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     return commit, design
@@ -218,13 +225,14 @@ def main():
     parser.add_argument("--threads", type=int, default=2, help="processes for compiling and running")
     parser.add_argument("--timeout", type=int, default=120, help="seconds allowed for one bench run")
     parser.add_argument("--runs", help="comma-separated run names to keep, such as test=workload")
+    parser.add_argument("--reference-patch", help="patch (-p1) applied to the reference's rtl folder")
     options = parser.parse_args()
 
     start = time.monotonic()
     work = Path(options.work).resolve()
     rtl = Path(options.rtl).resolve()
     try:
-        for tool in ("git", "verilator", "yosys", "make", "prlimit", "tar"):
+        for tool in ("git", "verilator", "yosys", "make", "prlimit", "tar", "patch"):
             if shutil.which(tool) is None:
                 raise Failure(f"{tool} is not installed")
         work.mkdir(parents=True, exist_ok=True)
@@ -233,8 +241,10 @@ def main():
 
         # Designs and bench
         current = json.loads((ROOT / "design.json").read_text())
-        commit, reference = extract_reference(options.revision, work / "reference")
-        say(f"reference: {options.revision} ({commit[:12]}), rtl/ by git archive into {work / 'reference'}")
+        patch = Path(options.reference_patch).resolve() if options.reference_patch else None
+        commit, reference = extract_reference(options.revision, work / "reference", patch)
+        say(f"reference: {options.revision} ({commit[:12]}), rtl/ by git archive into {work / 'reference'}"
+            + (f", with {patch.relative_to(ROOT) if patch.is_relative_to(ROOT) else patch} applied" if patch else ""))
         say(f"candidate: {rtl}")
         trees = {
             "reference": (tree_sources(reference, work / "reference/rtl"), work / "reference/rtl", reference),

@@ -140,3 +140,11 @@ reason = "Held words of four-phase handshakes: shadow configuration, status snap
 scheme = "synchroniser"
 from = ["u_coef_rx.coef_ack", "u_coef_tx.coef_req", "u_est_cfg.cfg_ack", "u_est_cfg.event_req", "u_est_cfg.fetch_req", "u_est_cfg.snap_ack", "u_est_status_smp.u_sync.q", "u_fifo.rd_gray", "u_fifo.taken_bin[6]", "u_fifo.wr_bin[6]", "u_fifo.wr_gray", "u_regs.cfg_req", "u_regs.event_ack", "u_regs.snap_req", "u_smp_cfg.cfg_ack", "u_smp_cfg.event_req", "u_smp_cfg.fetch_req", "u_smp_cfg.snap_ack", "u_smp_status_est.u_sync.q", "u_solver.busy"]
 reason = "Request and acknowledge levels of the four-phase handshakes, the FIFO's Gray pointers (their top bit is shared with the binary counts, which synthesis merged), the solver's busy flag and the reset-status flags, each into a two-flop synchroniser."
+
+# Faults special to this design
+# The column-0 pivot is held only to be positive. Taking that from the column counter, which
+# still holds the previous solve's last column when PHASE_PIVOT reads the pivot, fails every
+# second solve of the pivot_floor case that the singular run ends with.
+[[fault]]
+patch = "tests/faults/pivot_first_column.patch"
+fails = "bench:run/test=singular"

@@ -2097,9 +2097,9 @@ module wrangel_tlc_tb;
       clear_irq(IRQ_SOLVE_FAILED, "failed solve");
     end
 
-    // A floor at the mean diagonal fails the first pivot, which is the jammer power sum and far
-    // below the envelope-weighted diagonal, so the close of sub-block 1 fails and its set never
-    // arrives. Estimator values wait for the next close, so each apply covers one close.
+    // A floor at the mean diagonal fails the pivot of column 1, which lies below the mean of the
+    // taps' diagonal (the column-0 pivot, the jammer power sum, needs only to be positive), so the
+    // close of sub-block 1 fails and its set never arrives. Estimator values wait for the next close, so each apply covers one close.
     begin_case("workload", IRQ_SOLVE_FAILED, loaded);
     if (!loaded)
       return;
@@ -2132,6 +2132,49 @@ module wrangel_tlc_tb;
       fail("read-back set differs from the set of sub-block 2");
     if (input_cycles.size() != 0)
       fail($sformatf("%0d rx_in samples never left rx_out", input_cycles.size()));
+    latency_figure();
+
+    // A floor above the column-0 pivot and below the others: every solve succeeds
+    run_pivot_floor();
+  endtask
+
+  // Pivot floor above the column-0 pivot
+  // The case's floor lies between D_0, the jammer power, and the pivots D_1 to D_8 in every
+  // window. D_0 is held only to be positive, so every solve succeeds with the model's set, and
+  // each set comes into use within the solve bound of its close. The bench is at its limit of
+  // twelve runs, so the singular run ends with this case; +test=pivot_floor runs it alone.
+  task automatic run_pivot_floor();
+    bit loaded;
+    snapshot_t view;
+    logic [31:0] status;
+    begin_case("pivot_floor", IRQ_SOLVE_FAILED | IRQ_COEF_SET, loaded);
+    if (!loaded)
+      return;
+    if (solve_count < 4 || model_solves_ok(solve_count) != solve_count)
+      fail($sformatf("case pivot_floor should solve every one of its %0d closes", solve_count));
+    note($sformatf("pivot floor: FLOOR_SHIFT %0d over %0d closes", cfg_floor_shift, solve_count));
+    start_stimulus(0, stim_used);
+    play_to_end();
+    finish_case(1'b1);
+    solve_figures();
+    // The last close leaves 64 samples, fewer than a solve takes, so its set is seen in the
+    // read-back after the stream and not on an output.
+    if (active_set != solve_count || set_use_cycle.size() < solve_count - 1)
+      fail($sformatf("set %0d in use after %0d closes, %0d seen on outputs", active_set, solve_count,
+                     set_use_cycle.size()));
+    if (solve_bound_max > SOLVE_BOUND_CYCLES)
+      fail($sformatf("a set came into use up to %0d clk_est cycles after its close, above %0d",
+                     solve_bound_max, SOLVE_BOUND_CYCLES));
+    snapshot_all(view);
+    if (view.solves_ok[15:0] != 16'(solve_count) || view.solves_failed != 32'd0)
+      fail($sformatf("EST_SOLVES_OK reads %0d and EST_SOLVES_FAILED %0d after %0d closes",
+                     view.solves_ok, view.solves_failed, solve_count));
+    apb_read(REG_IRQ_STATUS, status);
+    if (status & IRQ_SOLVE_FAILED)
+      fail($sformatf("IRQ_STATUS reads 0x%0h: SOLVE_FAILED raised although every solve succeeds",
+                     status));
+    if (!(status & IRQ_COEF_SET))
+      fail($sformatf("IRQ_STATUS reads 0x%0h: COEF_SET missing", status));
     latency_figure();
   endtask
 
@@ -2590,8 +2633,8 @@ module wrangel_tlc_tb;
   event run_start;
 
   initial begin : main
-    string names [12] = '{"workload", "reset_smp", "reset_est", "reset_apb", "gaps", "fll", "delay", "singular", "fifo_full", "apb",
-                          "saturation", "test_mode"};
+    string names [13] = '{"workload", "reset_smp", "reset_est", "reset_apb", "gaps", "fll", "delay", "singular", "fifo_full", "apb",
+                          "saturation", "test_mode", "pivot_floor"};
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", smp_period))
@@ -2700,6 +2743,14 @@ module wrangel_tlc_tb;
     @(run_start);
     if (run_code == 11) begin
       run_test_mode();
+      finish_run();
+    end
+  end
+
+  initial begin : pivot_floor_run
+    @(run_start);
+    if (run_code == 12) begin
+      run_pivot_floor();
       finish_run();
     end
   end
