@@ -164,10 +164,11 @@ Resets
 Each of rst_smp_n, rst_est_n and presetn resets its own clock domain. The
 domain's reset is asserted as soon as the port falls and released on the
 second rising edge of the domain's clock after the port rises. Registers
-other than the synchronizers reset on a rising edge of their clock, so the
-domain's clock must run for a reset to take effect, and outputs take their
-reset values on the first edge after the port falls. Any pulse width is
-enough while the clock runs. With test_mode high the port drives the
+still reset on that edge, so rx_in and tx_ref samples on it are ignored.
+Registers other than the synchronizers reset on a rising edge of their
+clock, so the domain's clock must run for a reset to take effect, and
+outputs take their reset values on the first edge after the port falls. Any
+pulse width is enough while the clock runs. With test_mode high the port drives the
 domain's reset directly, without the release delay.
 
 The other two domains see each reset through a status flag. The flag is set
@@ -542,7 +543,9 @@ reset_est). The copied values then become active:
 An estimator apply therefore completes even when the stream pauses, and the
 values wait in the estimator until the sub-block ends. A second estimator
 apply before that close replaces the waiting values. Note that clearing
-EST_ENABLE also waits for a close while the estimator is enabled.
+EST_ENABLE also waits for a close while the estimator is enabled. That close
+is counted in EST_SUBBLOCKS, but its sub-block is neither added to the
+window nor solved.
 
 After its reset ends, each fast domain fetches the shadow configuration, in
 the same way as an apply, so it resumes with what software last wrote. The
