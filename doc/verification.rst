@@ -77,7 +77,14 @@ every check passed.
      - O4
    * - singular
      - No jammer and a singular window: the solve fails, the old set stays,
-       the interrupt rises
+       the interrupt rises. Then the ``pivot_floor`` case: a floor
+       (FLOOR_SHIFT 12) above the column-0 pivot D_0 and below D_1 to D_8
+       in each of six windows. D_0 needs only to be positive, so every solve
+       succeeds with the model's set, EST_SOLVES_FAILED stays 0,
+       SOLVE_FAILED never rises and each set is in use within 2,000 clk_est
+       cycles of its close. The bench is at the sign-off tool's limit of
+       twelve runs, so this case ends the singular run; ``+test=pivot_floor``
+       runs it alone
      -
    * - fifo_full
      - clk_est too slow for the stream: overflows counted, peak 64, no hang,
@@ -122,6 +129,19 @@ out as well. Two points stay open. No run drives a value of the multiply-add
 unit past 2**129, so its saturation on overflow is not reached, and the
 default arm of the solver's phase case cannot be excluded on its own,
 because its line reads the same as three default arms that are reached.
+
+Planted faults
+--------------
+
+The sign-off tool's faults check plants each ``[[fault]]`` of the
+configuration in a copy of the project and requires a passing item to
+fail. ``tests/faults/pivot_first_column.patch`` puts back the solver's old
+pivot capture, which took the column-0 flag from the column counter; that
+counter still holds the previous solve's last column when PHASE_PIVOT reads
+D_0, so every solve after a successful one held D_0 to the floor. The
+singular run must fail on it. Run by hand on commit 9b1a48f with the patch
+applied, the ``pivot_floor`` case read 3 solves and 3 failures against 6
+and 0, set 3 in use after six closes and SOLVE_FAILED raised.
 
 Own checks outside the bench
 ----------------------------
@@ -181,9 +201,12 @@ all after sign-off.
      -
    * - RTL output comparison
      - Every output port of the working tree's RTL equals release 1.0's
-       (commit 4849972) on every rising edge of its clock in all twelve
-       bench runs, whether valid or not, with scan_out on every scan_clk
-       edge
+       (commit 4849972) with the pivot-capture repair applied
+       (``tests/compare/pivot_first_repair.patch``) on every rising edge of
+       its clock in all twelve bench runs, whether valid or not, with
+       scan_out on every scan_clk edge. Without the repair the singular run
+       differs, where the old capture fails a solve at column 0 instead of
+       column 1 and raises SOLVE_FAILED earlier
      -
 
 Netlist simulation

@@ -81,14 +81,20 @@ $(VIEWS_WORK)/liberty/%.libs: flow/config.mk
 	  done > $@.new
 	mv $@.new $@
 
-# Timing model, insertion delay and flat port slack, one mode and corner a session
+# Timing model, insertion delay and flat port slack, one mode and corner a session. Where a model is
+# written, a session before it measures the ports' driver slew, which the model's constraints then set.
+views_session = VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_PARASITICS)/$(lastword $(subst _, ,$(1))).spef \
+  VIEWS_MODE=$(firstword $(subst _, ,$(1))) VIEWS_CORNER=$(lastword $(subst _, ,$(1))) \
+  VIEWS_LIBS=$(VIEWS_WORK)/liberty/$(lastword $(subst _, ,$(1))).libs VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
+  openroad -no_init -threads 1 -exit scripts/views_liberty.tcl
+
 $(VIEWS_WORK)/%/insertion.tsv: $(VIEWS_ODB) $(VIEWS_PARASITICS)/SS.spef $(VIEWS_PARASITICS)/FF.spef \
     scripts/views_liberty.tcl $(VIEWS_WORK)/liberty/SS.libs $(VIEWS_WORK)/liberty/FF.libs $(SDC_FILES)
 	@mkdir -p $(@D)
-	VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_PARASITICS)/$(lastword $(subst _, ,$*)).spef \
-	  VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
-	  VIEWS_LIBS=$(VIEWS_WORK)/liberty/$(lastword $(subst _, ,$*)).libs VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
-	  openroad -no_init -threads 1 -exit scripts/views_liberty.tcl > $(@D)/session.log 2>&1 \
+	rm -f $(@D)/port_slews.tsv
+	$(if $(filter $(firstword $(subst _, ,$*)),$(VIEWS_MODEL_MODES)),VIEWS_PASS=slews $(call views_session,$*) > $(@D)/slews.log 2>&1 \
+	  || { grep "^views_liberty: \|ERROR" $(@D)/slews.log; exit 1; }; grep "^views_liberty: " $(@D)/slews.log,true)
+	$(call views_session,$*) > $(@D)/session.log 2>&1 \
 	  || { grep "^views_liberty: \|ERROR" $(@D)/session.log; exit 1; }
 	grep "^views_liberty: " $(@D)/session.log
 
