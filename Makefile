@@ -56,9 +56,11 @@ ROUTE_FIX_SETTINGS := ROUTE_FIX_NETS=''
 # buffer of a port, one flavour slower (SLVT to LVT, LVT to RVT), which changes no pin shape and needs no
 # routing. Each mode is timed under its own constraints in a session of its own, shift first and func
 # last, so that the at-speed modes hold every earlier swap to their setup floor.
-HOLD_VT_INPUTS := flow/hold_vt.tcl $(SDC_FILES)
+HOLD_VT_INPUTS := flow/hold_vt.tcl flow/scan_en_vt.tcl $(SDC_FILES)
 HOLD_VT_MODES := shift capture func
-HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5 HOLD_VT_PORT_MARGIN=10
+# A last session makes SLVT the scan_en buffers ahead of any SE pin that scan_en reaches later than
+# 120 ps before the clk_est capture window closes (on the ECO's parasitics at SS, capture constraints).
+HOLD_VT_SETTINGS := HOLD_VT_MARGIN=5 HOLD_VT_PORT_MARGIN=10 SCAN_EN_VT_GUARD=120
 # Paths from input ports still under 10 ps of hold at FF in shift or capture, whose port buffers are RVT
 # already, get one BUFx2 RVT (about 12 ps at FF) ahead of the endpoint for each 10 ps missing; the
 # touched nets are routed again. On route9 sign-off read -0.3 ps in shift and -1.6 ps in capture there.
@@ -195,7 +197,11 @@ $(OUT)/hold_vt.odb: $(STAMPS)/hold_vt.sha $(OUT)/route_fix.odb
 	  grep "^hold_vt:" $(OUT)/logs/5_6_hold_vt_$$mode.log | grep -v " to \| back to " ; \
 	  input=5_6_hold_vt_$$mode.odb; \
 	done
-	cp $(RESULTS)/5_6_hold_vt_$(lastword $(HOLD_VT_MODES)).odb $(RESULTS)/5_6_hold_vt.odb
+	$(ORFS) $(HOLD_VT_SETTINGS) SCAN_EN_VT_SDC=$(abspath constraints)/$(DESIGN)_capture.sdc \
+	  SCAN_EN_VT_INPUT=5_6_hold_vt_$(lastword $(HOLD_VT_MODES)).odb SCAN_EN_VT_OUTPUT=5_6_scan_en.odb \
+	  run RUN_SCRIPT=$(abspath flow/scan_en_vt.tcl) RUN_LOG_NAME_STEM=5_6_scan_en
+	grep "^scan_en_vt:" $(OUT)/logs/5_6_scan_en.log | grep -v " to "
+	cp $(RESULTS)/5_6_scan_en.odb $(RESULTS)/5_6_hold_vt.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_6_hold_vt.sdc
 	rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	cp $(RESULTS)/5_6_hold_vt.odb $(RESULTS)/5_route.odb
