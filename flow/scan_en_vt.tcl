@@ -22,8 +22,17 @@ unset_case_analysis [get_ports scan_en]
 set window [expr {4 * [get_property [get_clocks clk_est] period]}]
 set limit [expr {$window - $::env(SCAN_EN_VT_GUARD)}]
 
-# Endpoints past the limit
-set endpoints [get_fanout -from [get_ports scan_en] -endpoints_only -flat]
+# SE pins of scan flops and clock gates and the OCC synchronizers' inputs past the limit
+set endpoints {}
+foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+  set cell [get_full_name [$pin instance]]
+  set master [get_property [$pin instance] ref_name]
+  set lib_pin [get_property $pin lib_pin_name]
+  if {($lib_pin eq "SE" && [regexp {^(SDF|ICG)} $master])
+      || ($lib_pin eq "D" && [string match u_occ_*/u_scan_en_sync/* $cell])} {
+    lappend endpoints $pin
+  }
+}
 set late {}
 set worst ""
 foreach pin $endpoints {
@@ -33,21 +42,25 @@ foreach pin $endpoints {
   if {$time > $limit} { lappend late $pin }
 }
 if {$worst eq ""} {
-  utl::error FLW 970 "scan_en_vt: no falling arrival at the [llength $endpoints] endpoints of scan_en"
+  utl::error FLW 970 "scan_en_vt: no falling arrival at the [llength $endpoints] SE pins of scan_en"
 }
-puts [format "scan_en_vt: %d endpoints, latest fall %.1f ps, %d past %.1f ps (window %.1f ps less %s ps)" \
+puts [format "scan_en_vt: %d SE pins, latest fall %.1f ps, %d past %.1f ps (window %.1f ps less %s ps)" \
   [llength $endpoints] $worst [llength $late] $limit $window $::env(SCAN_EN_VT_GUARD)]
 
-# Buffers ahead of them to SLVT
+# Buffers of the scan_en network ahead of them to SLVT
 set swapped 0
 if {[llength $late]} {
+  set network [dict create]
+  foreach inst [get_fanout -from [get_ports scan_en] -flat -only_cells] { dict set network [get_full_name $inst] 1 }
   set names [dict create]
-  foreach pin [get_fanin -to $late -flat -only_cells] { dict set names [get_full_name $pin] 1 }
+  foreach inst [get_fanin -to $late -flat -only_cells] {
+    if {[dict exists $network [get_full_name $inst]]} { dict set names [get_full_name $inst] 1 }
+  }
   foreach name [lsort [dict keys $names]] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB).*_(L|R)$} $master]} continue
+    if {![regexp {^BUF.*_(L|R)$} $master]} continue
     regsub {_(L|R)$} $master _SL faster
     set faster_master [[ord::get_db] findMaster $faster]
     if {$faster_master eq "NULL"} continue
