@@ -139,10 +139,10 @@ Each fast tree has at most 350 ps of insertion delay from its port to
 every flop and clock gate at SS with the late derate, OCC included, in
 every mode, about 333 ps before the derate. The port buffer, the OCC gate
 and its mux are allocated up to 100 ps, which leaves about 230 ps below
-the OCC. The routed design of run ``route9`` reaches 321.3 ps on clk_est
-and 298.6 ps on clk_smp with sign-off's parasitics, of which 87.6 and
-80.0 ps lie between the port and the OCC output, and 309.6 and 320.8 ps
-from scan_clk in shift (run record ``route9``). The variants of the tree
+the OCC. The routed design of run ``route12`` reaches 333.8 ps on clk_est
+and 293.3 ps on clk_smp with sign-off's parasitics, of which 88.6 and
+79.7 ps lie between the port and the OCC output, and 329.9 and 298.1 ps
+from scan_clk in shift (run record ``route12``). The variants of the tree
 tried before are in the run records ``cts3`` and ``route5`` to
 ``route8``.
 
@@ -250,20 +250,16 @@ inside the sign-off limit of 5% of the period or 30 ps.
 The split, and the 100 ps from the port to the OCC output, are allocations
 for building the tree. The targets are the register skew and the
 insertion, and the clock report prints the level figures without judging
-them. On ``route9`` at SS with the derates the skew at the registers is
-67.8 ps on clk_est and 60.2 ps on clk_smp. The clk_est gates lie within
-24.1 ps, inside the trunk's allocation of 30.8 ps, and the clk_smp gates
-within 37.4 ps, over it. The leaf buffers lie within 62.5 and 65.8 ps,
-over their allocation of 55.4 ps. The pads below the trunk are set on
-placement estimates, and on the routed wires the registers below a leaf
+them. On ``route12`` at SS with the derates the skew at the registers is
+71.0 ps on clk_est and 59.5 ps on clk_smp. The clk_est gates lie within
+97.8 ps and the clk_smp gates within 61.7 ps, both over the trunk's
+allocation of 30.8 ps, and the leaf buffers within 66.2 and 55.2 ps, the
+first over their allocation of 55.4 ps. The gates' spread comes mostly from
+the pads below the trunk: without the delay buffers and pads above each,
+the 79 clk_est gates take their clock from 191.4 to 228.7 ps and the 60
+clk_smp gates from 164.7 to 197.3 ps (late arrival, SS). The pads are set
+on placement estimates, and on the routed wires the registers below a leaf
 spread about 17 ps more than the tree stage estimated (41 ps against 24 on
-clk_est in ``route8``), so the leaf buffers above them part by as much.
-The 40 clk_smp gates take their clock from 171.3 to 198.4 ps (late
-arrival, SS). The latest is the slot timer's gate
-(``u_smp/u_timer/u_slot_gate``), which the tree builder cloned to the
-north edge: one gate tap then collects the gate at y = 40 um, its clone at
-y = 237 um and the three filter gates at y = 150 um, is fed through two
-relays, and its far end arrives 12 ps after the latest of the other gate
-taps (186 ps). In shift, scan_clk takes
-102.0 ps to the clk_smp OCC's output against the allocation of 100 ps,
-because its port lies under the estimator's OCC, the later tree in shift.
+clk_est in ``route8``), so the leaf buffers above them part by as much. In
+shift, scan_clk takes 84.5 and 84.2 ps to the two OCC outputs, within the
+allocation of 100 ps.

@@ -8,14 +8,14 @@ west edge, where the RX DFE of the same chain abuts, and the transmit
 reference comes in on the north edge from the TX DFE across the modem.
 Registers, test ports and pclk are on the south edge.
 
-Figures marked with run ``route9`` come from that run's routed design and
-sign-off, on the outline that the flow sets.
+Figures marked with run ``route12`` come from that run's routed design, its
+sign-off and its hand-off views, on the outline that the flow sets.
 
 Placement and pins
 ------------------
 
 The outline is a 1.5:1 rectangle with the long edge west. The flow sets a
-die of 165.456 um by 248.13 um around a core of 161.46 um by 242.19 um. The
+die of 163.674 um by 245.43 um around a core of 159.678 um by 239.49 um. The
 LEF abstract of the run that you take is the reference for every pin and
 obstruction.
 
@@ -99,42 +99,49 @@ each other in functional operation.
    * - Port
      - Period
      - Source
-     - Port to the latest register, SS / FF (run ``route9``)
-     - Mean arrival at the registers, SS / FF (run ``route9``)
+     - Port to the latest register, SS / FF (run ``route12``)
+     - Mean arrival at the registers, SS / FF (run ``route12``)
    * - clk_est
      - 888.889 ps
      - DSP PLL
-     - 321.3 / 212.0 ps
-     - 282.4 / 187.2 ps
+     - 295.8 / 201.6 ps
+     - 272.8 / 185.3 ps
    * - clk_smp
      - 1017.253 ps
      - RF synthesizer divider
-     - 298.6 / 198.6 ps
-     - 262.7 / 173.6 ps
+     - 257.4 / 173.3 ps
+     - 242.4 / 163.0 ps
    * - pclk
      - 5 ns
      - modem
-     -
-     - 151.2 / 95.8 ps
+     - 141.9 / 91.0 ps
+     - 134.9 / 85.9 ps
    * - scan_clk
      - 10 ns
      - test controller
-     - in shift, 309.6 / 204.1 ps through OCC A and 320.8 / 215.5 ps
-       through OCC B
-     - 274.6 / 182.2 ps in shift, 279.6 / 177.7 ps on the pclk tree in
+     - 291.8 / 199.7 ps in shift
+     - 263.5 / 179.2 ps in shift, 275.8 / 174.8 ps on the pclk tree in
        capture
 
-The figures are on sign-off's parasitics with the 5% derate. The
-specification allows 350 ps from each fast port to every register at SS,
-OCC included. Of the insertion, the port buffer, the OCC gate and its mux
-take 87.6 ps on clk_est and 80.0 ps on clk_smp at SS (run ``route9``). In
-capture the fast trees have the insertion of func.
+These are the figures of the insertion table that ``make views`` writes
+(``wrangel_tlc_insertion.tsv``) and of the comments in its SDC files: sign-off's
+parasitics, the 5% late derate, and an ideal edge at the clock port, so the
+top adds its own clock driver. In capture the fast trees have the insertion
+of func.
 
-The port budgets count from the mean arrival at the block's registers, not
-from the clock pin. A register outside the block that exchanges data with
-the stream ports should therefore take clk_smp at the block's clk_smp pin
-arrival plus the mean arrival of the table. For the RX DFE and the TX DFE
-this is 262.7 ps at SS and 173.6 ps at FF (run ``route9``).
+The specification allows 350 ps from each fast port to every flop and
+clock gate at SS, OCC included, with the BUFx2_ASAP7_75t_R driver that it
+gives every input. With that driver the block reaches 333.8 ps on clk_est
+and 293.3 ps on clk_smp in func and capture, and 329.9 and 298.1 ps from
+scan_clk in shift (run ``route12``). Of this, the driver, the port buffer,
+the OCC gate and its mux take 88.6 ps on clk_est and 79.7 ps on clk_smp.
+
+The port budgets count from the register nearest the mean arrival, which the
+views' SDC names with ``-reference_pin``, not from the clock pin. A register
+outside the block that exchanges data with the stream ports should
+therefore take clk_smp at the block's clk_smp pin arrival plus the mean
+arrival of the table. For the RX DFE and the TX DFE this is 242.4 ps at SS
+and 163.0 ps at FF (run ``route12``).
 
 .. list-table::
    :header-rows: 1
@@ -225,47 +232,40 @@ Power and supply
 ----------------
 
 Power was analysed at TT and 0.7 V in func mode, with the switching activity
-of the testbench's sustained workload run (run ``route9``).
+of the testbench's sustained workload run (run ``route12``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Power at the workload, TT (run ``route9``)
+   * - Power at the workload, TT (run ``route12``)
      - One instance
      - Four instances
    * - Total
-     - 96.9 mW
-     - 387.6 mW
+     - 65.7 mW
+     - 263.0 mW
    * - Clock trees
-     - 19.9 mW
-     - 79.6 mW
+     - 11.9 mW
+     - 47.6 mW
    * - SRAMs, typical views' internal power on each clock edge (estimate)
-     - 24.0 mW
-     - 96.1 mW
+     - 3.2 mW
+     - 12.6 mW
    * - SRAMs, the specification's figure for each SRAM, added by sign-off
      - 11.9 mW
      - 47.6 mW
    * - Leakage
      - 1.4 mW
-     - 5.7 mW
-
-The candidate layout of release 1.1 (run ``route10``, not signed off) draws
-65.8 mW at the same workload, 263.4 mW for four instances: 3.2 mW of the
-SRAMs' typical views, the same 11.9 mW of the specification's SRAM figures,
-12.0 mW in the clock trees and 1.4 mW of leakage. Its static IR drop is
-0.61% on VDD and 0.67% on VSS.
+     - 5.6 mW
 
 The two SRAM rows are separate parts of the total and do not overlap. The
 first is the power that the kit's typical views charge, about 2.69 pJ on
-every rising edge of each SRAM clock, whatever its enables. The second is
-the specification's own allowance for each SRAM (2.0 mW for each
-fakeram_256x64, 1.2 mW for each fakeram7_128x64 and 1.5 mW for the
-fakeregfile_64x64), which sign-off adds to each instance for the power and
-IR analysis. Budget both. A compiled SRAM draws far less than its
-clock-edge figure while its enable is low, so the first row overstates an
-idle SRAM.
+every rising edge of each SRAM clock, whatever its enables. Each SRAM clock
+pin has a clock gate on the SRAM's enable, so only the accessed cycles are
+charged. The second is the specification's own allowance for each SRAM
+(2.0 mW for each fakeram_256x64, 1.2 mW for each fakeram7_128x64 and
+1.5 mW for the fakeregfile_64x64), which sign-off adds to each instance for
+the power and IR analysis. Budget both.
 
-One instance draws about 138 mA at 0.7 V (run ``route9``). The
+One instance draws about 94 mA at 0.7 V (run ``route12``). The
 specification allows 3% of static IR drop per rail, counted from the bump
 to the cell. Sign-off holds the block's M9 straps at the supply and
 measures the drop below them, so the drops of the block and of the modem's
@@ -277,19 +277,19 @@ only the rest.
 
    * - Rail
      - Limit
-     - Block, below its M9 straps (run ``route9``)
-     - Left for the modem's grid (run ``route9``)
+     - Block, below its M9 straps (run ``route12``)
+     - Left for the modem's grid (run ``route12``)
    * - VDD
      - 3% (21.0 mV)
-     - 2.14% (14.96 mV)
-     - 0.86% (6.04 mV)
+     - 0.61% (4.29 mV)
+     - 2.39% (16.71 mV)
    * - VSS
      - 3% (21.0 mV)
-     - 1.89% (13.26 mV)
-     - 1.11% (7.74 mV)
+     - 0.72% (5.02 mV)
+     - 2.28% (15.98 mV)
 
-The worst drop on both rails lies at the estimator FIFO's SRAM, near the
-north edge (run ``route9``). The remaining share must hold at each
+The worst drop on both rails lies at a clock tree pad at (113.9, 151.2) um
+(run ``route12``). The remaining share must hold at each
 instance's straps with all four instances at the workload.
 
 Estimates
@@ -297,8 +297,9 @@ Estimates
 
 The SRAMs have only typical Liberty views. Timing through them carries a
 10% derate each way, so every slack on an SRAM path is an estimate, and
-the worst setup path of sign-off, the solver's workspace read at +20.64 ps
-at SS (run ``route9``), is one of them. The SRAMs' power, and with it the
+the worst setup path of sign-off, from the solver's workspace read to the
+rounding unit's exponent scan at +14.75 ps at SS (run ``route12``), is one
+of them. The SRAMs' power, and with it the
 total power and the IR drop above, rest on the same views. The kit has no
 LVS deck, so sign-off checks the layout against the netlist by tracing
 metal to the pins (opens, shorts and pin labels), not by extracting
@@ -370,13 +371,13 @@ Shift
 ~~~~~
 
 Shift all 16 chains together on scan_clk at up to 100 MHz. The chains hold
-11 x 1,076 flops on clk_est, 4 x 1,074 to 1,075 on clk_smp and one of 701 on
-pclk (run ``route9``), so a load takes 1,076 cycles. The shift simulation of
-run ``route9`` flushed a pattern through all 16 chains of the final
+11 x 1,076 flops on clk_est, 4 x 1,074 on clk_smp and one of 701 on pclk
+(run ``route12``), so a load takes 1,076 cycles. The shift simulation of
+run ``route12`` flushed a pattern through all 16 chains of the final
 netlist. The flops are SDFH cells, which have only an inverted output, so a
-chain may invert. Two of the 16 chains (5 and 6) invert in run ``route9``,
-so take each chain's parity from the chain table of the netlist that you
-receive.
+chain may invert. One of the 16 chains (7, the pclk chain) inverts in run
+``route12``, so take each chain's parity from the chain table of the
+netlist that you receive.
 
 The fast clocks reach only the OCCs' own flops during shift, so they may run
 or stop. Change scan_en only while scan_clk is low and at least 7.5 ns
@@ -433,7 +434,7 @@ Each arrival includes the 2.5 ns input delay that the capture constraints
 give scan_en against scan_clk. The window already starts at the fall at the
 port, so this makes the margins smaller than they are. The check leaves out
 the capture clock's insertion delay at the flop, which adds to the margin,
-and the setup time of the SE pin, which takes from it. Run ``route9`` gave
+and the setup time of the SE pin, which takes from it. Run ``route12`` gave
 the following falling arrivals.
 
 .. list-table::
@@ -448,53 +449,53 @@ the following falling arrivals.
    * - clk_est
      - scan flop SE
      - 11,836
-     - 3,494.3
+     - 3,447.5
      - 3,555.6
-     - 61.3
+     - 108.0
    * - clk_est
      - clock gate SE
-     - 53
-     - 3,360.8
+     - 79
+     - 3,188.9
      - 3,555.6
-     - 194.7
+     - 366.7
    * - clk_est
      - OCC A synchronizer
      - 1
-     - 3,235.3
+     - 3,062.0
      - 3,555.6
-     - 320.2
+     - 493.6
    * - clk_smp
      - scan flop SE
-     - 4,297
-     - 3,494.5
+     - 4,296
+     - 3,450.5
      - 4,069.0
-     - 574.5
+     - 618.5
    * - clk_smp
      - clock gate SE
-     - 40
-     - 3,396.6
+     - 60
+     - 3,134.4
      - 4,069.0
-     - 672.4
+     - 934.6
    * - clk_smp
      - OCC B synchronizer
      - 1
-     - 3,220.9
+     - 2,986.5
      - 4,069.0
-     - 848.1
+     - 1,082.5
    * - pclk
      - scan flop SE
      - 701
-     - 3,494.0
+     - 3,449.8
      - 8,138.0
-     - 4,644.0
+     - 4,688.2
 
-The latest fall reaches a clk_est scan flop in the estimator's
-configuration port 994 ps after the port, through ten buffers. The rising
-edge is held to one scan_clk period and arrives by 3,533.4 ps, with at
-least 6,466 ps of margin. scan_en also reaches eight SRAM enable pins, the
-chip enables of the six single-port SRAMs and both enables of the FIFO,
-where the fall arrives by 3,451.4 ps. These pins are reported but not
-judged.
+The latest fall reaches a clk_est scan flop in the coefficient sender
+947.5 ps after the port, through twelve buffers that the flow made SLVT
+for this path. The rising edge is held to one scan_clk period and arrives
+by 3,461.0 ps, with at least 6,539 ps of margin. scan_en also reaches eight
+SRAM enable pins, the chip enables of the six single-port SRAMs and both
+enables of the FIFO, where the fall arrives by 3,237.4 ps. These pins are
+reported but not judged.
 
 scan_en must therefore stay low for at least 8 cycles of clk_smp and the
 high phase of the scan_clk pulse, about 13.1 ns at 100 MHz. scan_clk must be
@@ -573,15 +574,15 @@ each, a 9 ns wait and one scan_clk pulse, with scan_en falling at 20 phases
 of each fast clock. It checks every
 edge count, the spacing of the two pulses (one period within 1 ps) and the
 narrowest high and low phase of every output against 45% of its period. The
-routed version takes the OCCs, the pclk mux and the 22 buffers in front of
+routed version takes the OCCs, the pclk mux and the 21 buffers in front of
 them from the final database with their SDF at SS and FF, and its delays
 agree with static timing within 1 ps. Both ran in ``make own-checks`` of run
-``route9`` at commit 4849972.
+``route12``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Simulation (run ``route9``)
+   * - Simulation (run ``route12``)
      - Captures with two pulses, clk_est / clk_smp
      - clk_est, narrowest high / low
      - clk_smp, narrowest high / low
@@ -593,17 +594,17 @@ agree with static timing within 1 ps. Both ran in ``make own-checks`` of run
      - PASS
    * - Routed, SS
      - 100 / 100
-     - 453.0 ps (51.0%) / 435.9 ps (49.0%)
-     - 515.7 ps (50.7%) / 501.5 ps (49.3%)
+     - 452.8 ps (50.9%) / 436.1 ps (49.1%)
+     - 515.9 ps (50.7%) / 501.3 ps (49.3%)
      - PASS
    * - Routed, FF
      - 100 / 100
-     - 447.7 ps (50.4%) / 441.1 ps (49.6%)
-     - 510.8 ps (50.2%) / 506.5 ps (49.8%)
+     - 447.7 ps (50.4%) / 441.2 ps (49.6%)
+     - 510.8 ps (50.2%) / 506.4 ps (49.8%)
      - PASS
 
 No capture gave zero, one or three pulses, and the pclk tree's narrowest
-phase was 2,494.2 ps (49.9%) at SS (run ``route9``). The netlist check of
+phase was 2,494.2 ps (49.9%) at SS (run ``route12``). The netlist check of
 the same run found every flop, clock gate and SRAM clock pin of each fast
 domain behind its own OCC and both OCC gates' test enables tied low.
 
@@ -612,22 +613,22 @@ Hand-off views
 
 ``make views`` builds every view from the final database of one run, so
 take them together. It then reads each view back, and it fails if any
-check fails. The table gives the read-back of run ``route9``, for which
-``make views`` took 753 s.
+check fails. The table gives the read-back of run ``route12``, for which
+``make views`` took 504 s.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Read back (run ``route9``)
+     - Read back (run ``route12``)
    * - GDS
      - the routed and filled layout, with the SRAMs as empty cells
      - the same file as sign-off judged
    * - LEF
      - the abstract for placement and routing in the modem
      - 222 signal pins, matching the netlist's ports, with VDD on 30
-       pin shapes on M8 and 20 on M9 and VSS on 31 and 20
+       pin shapes on M8 and 20 on M9 and VSS on 30 and 20
    * - Liberty
      - timing models at SS and FF for func and for capture
      - every judged interface within its tolerance of flat slack
@@ -645,7 +646,11 @@ check fails. The table gives the read-back of run ``route9``, for which
 
 Each Liberty model is timed as one instance in a small top and compared,
 port group by port group, with the block's flat slack without derates. The
-reset and scan ports are not judged. At the outputs the models read 12.7 to
-28.4 ps more hold slack than that flat timing, and up to 33.6 ps more than
-flat timing with derates, so output hold is not judged and must not be
-taken from the models.
+models' input margins are taken with the slew that the specification's
+BUFx2_ASAP7_75t_R driver gives at each input port, and the top adds the
+driver's delay, so the inputs read within 3.3 ps of that flat timing and the
+outputs' setup within 9.9 ps (run ``route12``). The reset and scan ports are
+not judged. At the outputs the models read 12.0 to 28.2 ps more hold slack
+than flat timing without derates, and up to 33.9 ps more than flat timing
+with derates, so output hold is not judged and must not be taken from the
+models.

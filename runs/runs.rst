@@ -274,3 +274,13 @@ Runs
      - 0, SIGNOFF PASS (deck on 85 of 425 windows)
      - 17,786
      - route11.rst
+   * - route12
+     - 82cb284 (first sign-off at 9b1a48f)
+     - release 1.2: the solver's pivot capture repaired, a new case in the bench, scan_en buffers made SLVT in hold_vt; make signoff, continued from hold_vt
+     - +14.75 (SS, all clocks)
+     - 0
+     - +5.62 ps FF, every mode
+     - 0
+     - 0, SIGNOFF PASS (deck on 85 of 425 windows)
+     - 17,790
+     - route12.rst

@@ -11,21 +11,30 @@ eight sub-blocks, and solves for eight complex coefficients with an LDL
 solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs, and the modem places it four times.
 
-Release 1.1 cuts the power of release 1.0 at the workload from 96.9 mW to
+Release 1.2 repairs the LDL solver's pivot test. The solver took the flag
+that exempts the column-0 pivot D_0 (the jammer power) from the floor from
+its column counter, which still held the previous solve's last column when
+D_0 was read, so every solve after a successful one held D_0 to the floor,
+and with FLOOR_SHIFT placing the floor above D_0 every second solve failed.
+The flag now follows the kind of pivot read. The bench's singular run ends
+with a new case (`pivot_floor`, FLOOR_SHIFT 12) that fails on the old
+capture and passes on the repair, and sign-off plants the old capture as a
+fault. Release 1.2 is the design of commit 82cb284, laid out as run
+`route12` (`runs/route12.rst`): **SIGNOFF PASS** with 29 checks and `make
+own-checks` PASS. Its flow adds one step to release 1.1's, which makes the
+scan_en buffers ahead of late SE pins SLVT, since the new placement's
+scan_en chain missed the capture window by 76.4 ps. The hand-off views of
+route12 are built and their read-back passes. Its documents and records
+follow in later commits.
+
+Release 1.1 cut the power of release 1.0 at the workload from 96.9 mW to
 65.6 mW (TT, sign-off's figure), and outside the SRAMs from 61.0 to
 50.5 mW, against targets of 85.0 and 55.0 mW. Each SRAM port is clocked
-through its own gate on its enable, 1,618 quiet registers sit behind new
-clock gates, and the clock trees lose their dummy loads and half their
-leaf buffers. Release 1.1 is the design of commit 864ee3d, laid out as run
-`route11` by one `make signoff` in a clean clone with `build/` linked to
-an empty folder (4 h 42 min to the verdict at 12 threads): **SIGNOFF PASS**
-with 28 checks, `make own-checks` PASS, and `signoff run --release` PASS
-with 29 checks (`runs/route11.rst`, `runs/release1_1.rst`). Its documents
-and the sign-off record follow in later commits. Two parts of the release
-work are not met: the hand-off views' read-back fails on one figure (the
-APB inputs' setup at SS, 12.49 ps optimistic against a tolerance of
-10 ps), and the drc deck has checked 85 of the die's 425 windows (the 30
-seeds that reach all of them are known, and 29 are not run).
+through its own gate on its enable, 1,618 quiet registers sit behind
+clock gates, and the clock trees lost their dummy loads and half their leaf
+buffers. Release 1.1 is the design of commit 864ee3d, laid out as run
+`route11` (`runs/route11.rst`, `runs/release1_1.rst`). Release 1.2 holds
+every target of 1.1.
 
 Release 1.0 is the design of commit 4849972 (RTL, constraints and flow),
 with its documents up to commit 0828983; the repository keeps no tag, so
@@ -39,7 +48,7 @@ link `build/` to an empty folder, copy the locked files in and run
     ln -s /var/cache/EMPTY_FOLDER build
     make signoff
 
-![Routed layout (route11, drawn by make picture from its final database): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
+![Routed layout (route12, drawn by make picture from its final database): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
@@ -49,32 +58,32 @@ The views charge about 2.69 pJ on every SRAM clock edge whatever the
 enables, so the SRAM figures of 1.0 overstate an idle SRAM and the 20.9 mW
 that the SRAM gates save on these views is less on silicon.
 
-| Target | Specification | route9 (1.0, 4849972) | route11 (1.1, 864ee3d) |
-|---|---|---|---|
-| Power at the workload, TT | at most 85.0 mW (1.1) | 96.9 mW | 65.6 mW |
-| Power outside the SRAMs | at most 55.0 mW (1.1) | 61.0 mW | 50.5 mW |
-| SRAMs: typical views, specification's figures | | 24.0 mW, 11.9 mW | 3.2 mW, 11.9 mW |
-| Clock network, flops, other logic | | 19.9, 19.4, 21.6 mW | 11.8, 17.6, 21.1 mW |
-| Sustained rate | 4.0 clk_smp cycles a sample | 4.0 | 4.0 |
-| Receive in to out | at most 40 clk_smp cycles | 35 (workload), 38 (gaps) | 35, 38 |
-| New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | 1,383 |
-| FIFO overflows in the workload | 0 | 0 | 0 |
-| Line and branch coverage | 90% | 99.8%, 99.7% | 99.8%, 99.7% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 19 of 20 |
-| Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 | 120,296 |
-| Die area (goal) | at most 41,400 um2 | 41,054.6 um2 | 40,170.5 um2 (163.674 by 245.43 um) |
-| Utilization (floor) | at least 56% | 56.4% | 56.7% |
-| Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) |
-| Setup, every mode and corner | WNS 0 | +20.64 ps at SS | +20.77 ps at SS |
-| Hold, every mode and corner | WNS 0 | +5.83 ps at FF | +5.31 ps at FF |
-| Clock insertion, port to every flop and gate, SS, late derate | at most 350 ps in every mode | 321.3, 298.6 ps; scan_clk 309.6, 320.8 ps | 322.0, 304.0 ps (every mode) |
-| Register skew, SS, derated, pessimism removed | at most 80 ps in every mode | 67.8, 60.2 ps | 63.5, 65.3 ps |
-| Clock slew | at most 60 ps | 40.2 ps | passes (sign-off's clocks check) |
-| Static IR drop at the workload | 3% per rail | 2.14% VDD, 1.89% VSS | 0.61%, 0.67% |
-| Scan chains | 16, balanced within 10% in each domain | 16, shift simulation passes | 16, shift simulation passes |
-| SLVT share | at most 25% of cells | 24.0% | 24.0% |
-| scan_en window, worst margin (SS, late derate) | inside the capture window | 61.3 ps | 117.4 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; --release PASS, 29 |
+| Target | Specification | route9 (1.0, 4849972) | route11 (1.1, 864ee3d) | route12 (1.2, 82cb284) |
+|---|---|---|---|---|
+| Power at the workload, TT | at most 85.0 mW (1.1) | 96.9 mW | 65.6 mW | 65.8 mW |
+| Power outside the SRAMs | at most 55.0 mW (1.1) | 61.0 mW | 50.5 mW | 50.7 mW |
+| SRAMs: typical views, specification's figures | | 24.0 mW, 11.9 mW | 3.2 mW, 11.9 mW | 3.2 mW, 11.9 mW |
+| Clock network, flops, other logic | | 19.9, 19.4, 21.6 mW | 11.8, 17.6, 21.1 mW | 11.9, 17.6, 21.2 mW |
+| Sustained rate | 4.0 clk_smp cycles a sample | 4.0 | 4.0 | 4.0 |
+| Receive in to out | at most 40 clk_smp cycles | 35 (workload), 38 (gaps) | 35, 38 | 35, 38 |
+| New coefficients after a close | at most 2,000 clk_est cycles | 1,383 | 1,383 | 1,383 |
+| FIFO overflows in the workload | 0 | 0 | 0 | 0 |
+| Line and branch coverage | 90% | 99.8%, 99.7% | 99.8%, 99.7% | 99.8%, 99.7% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 |
+| Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 | 120,296 | 120,255 |
+| Die area (goal) | at most 41,400 um2 | 41,054.6 um2 | 40,170.5 um2 (163.674 by 245.43 um) | 40,170.5 um2 |
+| Utilization (floor) | at least 56% | 56.4% | 56.7% | 56.7% |
+| Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) | 0, 0 (deck on 85 of 425 windows) |
+| Setup, every mode and corner | WNS 0 | +20.64 ps at SS | +20.77 ps at SS | +14.75 ps at SS |
+| Hold, every mode and corner | WNS 0 | +5.83 ps at FF | +5.31 ps at FF | +5.62 ps at FF |
+| Clock insertion, port to every flop and gate, SS, late derate | at most 350 ps in every mode | 321.3, 298.6 ps; scan_clk 309.6, 320.8 ps | 322.0, 304.0 ps (every mode) | 333.8, 293.3 ps; scan_clk 329.9, 298.1 ps |
+| Register skew, SS, derated, pessimism removed | at most 80 ps in every mode | 67.8, 60.2 ps | 63.5, 65.3 ps | 71.0, 59.5 ps |
+| Clock slew | at most 60 ps | 40.2 ps | passes (sign-off's clocks check) | 47.7 ps |
+| Static IR drop at the workload | 3% per rail | 2.14% VDD, 1.89% VSS | 0.61%, 0.67% | 0.61%, 0.72% |
+| Scan chains | 16, balanced within 10% in each domain | 16, shift simulation passes | 16, shift simulation passes | 16, shift simulation passes |
+| SLVT share | at most 25% of cells | 24.0% | 24.0% | 24.2% |
+| scan_en window, worst margin (SS, late derate) | inside the capture window | 61.3 ps | 117.4 ps | 108.0 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; --release PASS, 29 | SIGNOFF PASS, 29 checks |
 
 The scan_en window counts from the scan_clk edge that scan_en's input
 delay of 2.5 ns refers to, and leaves out the capture clock's insertion at
@@ -85,31 +94,43 @@ cycles, which it notes as not a full proof.
 
 ## Status
 
+Closed in 1.2: the solver's pivot capture and its case in the bench, with
+the old capture planted as a sign-off fault; the RTL output comparison
+against 1.0 with the same repair applied to 1.0's RTL; the scan_en step of
+the hold_vt stage; the hand-off views' timing models with the driver's
+slew at the inputs, whose read-back now passes (APB inputs' setup at SS
+within 0.5 ps of flat timing, against 12.49 ps on route11); and the
+integration notes and clocking document on route12's layout and views.
 Closed in 1.1: the power record of 1.0 (`runs/power1.rst`), the SRAM and
 register gates, the tree changes, the smaller core, the ECO's SPEF names
-(`runs/eco3.rst`), the scan_en window and the RTL output comparison
-against 1.0 among the own checks, the rtl check's register pairing
-(source_c1 keeps its encoding), sign-off of route11 with `--record` and
-`--release`, and the hand-off views of route11 built.
+(`runs/eco3.rst`), the scan_en window and the RTL output comparison among
+the own checks, and the rtl check's register pairing.
+
+No script or patch of an ECO or metal change on an earlier layout is kept;
+the ECO stage (`flow/eco.tcl`) is part of the flow and runs on every build.
 
 Open:
 
-- Views read-back FAIL on one figure: at SS in func and capture the
-  Liberty model gives the APB inputs 12.49 ps more setup slack than
-  nominal flat timing (tolerance 10 ps). A top must keep 12.5 ps of margin
-  there or time those inputs flat. The cause is not found.
-- DRC windows: on route11 the deck checked 85 of 425 windows (the default
-  seed). `make drc-seeds` runs the 30 seeds that reach every window, as
-  `scripts/drc_seed_cover.py` picks them from the command's own draw; 29
-  of them are not run (about 17 min each on three cores). On route9,
-  twelve seeds covered 355 of 425 (`runs/release1.rst`).
-- CI (`.ci/run`, clean clone, empty HOME) at 5c55f9d: `ci: PASS` in about 29 min, beside the seed runs. Later commits change documents and the layout picture only.
+- DRC windows: on route12 the sign-off run's deck checked 85 of 425
+  windows (seed 0). `make drc-seeds` runs the 30 seeds that together draw
+  every window, as `scripts/drc_seed_cover.py` picks them from the
+  command's own draw (about 17 min each on three cores); the runs made on
+  route12 are listed in `runs/route12.rst`.
+- route12 was built by one `make signoff` of 9b1a48f continued from the
+  hold_vt stage at 82cb284, which the content stamps allow; a clean build
+  of 82cb284 and a `signoff run --release` on route12 were not run.
+- In the flow the scan_en step reads the latest fall 311 ps later than the
+  own check does on sign-off's parasitics, so it makes more buffers SLVT
+  (256) than the margin needs; the cause is not traced.
 - Mutants 25 (the estimator feed's rounding) and 29 (the receive delay's
   in_flight held at 0) survive, with 19, 22 and 100 argued equivalent in
-  the verification plan but not proved. The testbench is locked, so none
-  has gained a test.
-- The tree's level figures are allocations and are printed, not judged,
-  and a clock ECO on routed parasitics is not built.
+  the verification plan but not proved.
+- The bench is at the sign-off tool's limit of twelve runs, so the
+  `pivot_floor` case ends the singular run instead of being a run of its
+  own (`+test=pivot_floor` runs it alone).
+- The tree's level figures are allocations and are printed, not judged
+  (the clk_est gates spread 97.8 ps against 30.8), and a clock ECO on
+  routed parasitics is not built.
 - The trunk's nets are on a 96 nm rule, since double width is illegal on
   ASAP7's M6 and M7, and sign-off's extraction gives no credit for the
   width.
@@ -126,7 +147,7 @@ Open:
 It builds the views from the final database and sign-off's parasitics
 into `build/wrangel_tlc/views/` (none is committed) and then runs
 `make views-readback`. It needs a routed `final` stage and a sign-off run,
-never rebuilds the layout, and takes about 15 minutes.
+never rebuilds the layout, and took 504 s for route12 at VIEWS_JOBS=6.
 
 | View | Contents |
 |---|---|
@@ -140,7 +161,9 @@ never rebuilds the layout, and takes about 15 minutes.
 The read-back links the LEF and the netlist in OpenROAD, reads each SDC
 with no object left unmatched, times each Liberty model as one instance
 of a small top and compares the port slacks with flat timing of the same
-run, and shifts a pattern through every chain of the table. OpenSTA
+run, and shifts a pattern through every chain of the table. The models'
+input margins are taken at the slew that the ports' BUFx2 driver gives,
+measured in a session of its own for each mode and corner. OpenSTA
 writes the models without on-chip variation and with one clock-to-output
 arc an output, taken from the latest path, so the top must allow for the
 block's variation at the ports and time hold at the outputs flat or with
@@ -161,8 +184,9 @@ It installs what it needs, starts the flow through global placement in the
 background, runs `signoff run signoff/wrangel_tlc.toml --only
 lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
 placed database and the floorplan check. CI is aimed at 20 minutes. At commit
-4d10bd2, in a clean clone with an empty HOME, it passed in 11.6 minutes
-beside a whole layout run at 12 threads.
+82cb284, in a clean clone with an empty HOME and CI_THREADS=2,
+CI_SIGNOFF_CORES=1, it passed in 23.7 minutes beside a layout run at 12
+threads.
 
 The flow, stage by stage, each saving its database under `build/`:
 
@@ -175,7 +199,8 @@ The flow, stage by stage, each saving its database under `build/`:
 `make signoff` runs the sign-off command on THREADS cores with `--record`,
 which renews `runs/signoff.csv`, and then `make own-checks`, the project's
 own scripts on the final database. It fails unless both pass. From an
-empty build folder it takes about 2 h 10 min at 12 threads.
+empty build folder it took 2 h 29 min to the verdict at 12 threads for
+route12 (4 h 42 min for route11).
 
 Stages are redone when the content of their inputs changes, and a change
 of THREADS redoes every stage, since results repeat exactly only at a
@@ -201,7 +226,7 @@ Own checks outside the sign-off tool, for what it does not measure:
     make clock-report                   insertion, register skew, SLVT share, utilization; level figures
     ODB=... openroad -python -exit scripts/clock_layers.py   clock wire by layer (a report)
     make scan-en-window                 scan_en arrival at every SE pin and OCC synchronizer against the capture window
-    make compare-rtl                    every output of the RTL against release 1.0's, on every bench run
+    make compare-rtl                    every output of the RTL against release 1.0's with the pivot repair, on every bench run
     make power-estimate                 power before routing, with an earlier run's activity
     python3 scripts/power_breakdown.py  power by unit, class, SRAM, clock gate and quiet register (a report)
     scripts/compare_releases.py         two runs' sign-off figures side by side (a report)
