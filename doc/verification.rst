@@ -118,9 +118,10 @@ Coverage
 --------
 
 You measure line and branch coverage of the RTL over all twelve runs with
-``signoff run signoff/wrangel_tlc.toml --only coverage``. It reads 99.8% of
-lines (2,047 of 2,051) and 99.8% of branches (1,035 of 1,037), against a bar
-of 90% for each, and CI runs it beside the flow. The sign-off configuration
+``signoff run signoff/wrangel_tlc.toml --only coverage``. In the sign-off of
+run ``route12`` it read 99.8% of lines (2,069 of 2,073) and 99.7% of
+branches (1,014 of 1,017), against a bar of 90% for each, and CI runs it
+beside the flow. The sign-off configuration
 excludes six decisions that no input reaches, with the reason for each: two
 in the coefficient sender for a result that arrives during a transfer, the
 reciprocal's range check, and three in the solver's sequencer. An exclusion
@@ -231,8 +232,11 @@ runs pass and the equivalence check passes.
 Mutants
 -------
 
-The sign-off tool's draw of mutants catches 28 of 30 over all modules and
-19 of 20 in control logic, above the bars of 85% and 70%.
+The sign-off tool's draw of mutants catches 26 of 30 over all modules and
+19 of 20 in control logic in the sign-off of run ``route12``, above the
+bars of 85% and 70%. Two survivors have no test: bit 9 of the estimator
+feed's rounding sum inverted in its saturation compare, and the receive
+delay's in_flight held at 0.
 
 Bit 9 of the receive-drop counter and bit 4 of the sub-block counter stuck
 at 0 need 512 drops and 16 closes in one run. The gaps run reaches 541 drops
