@@ -254,13 +254,39 @@ func:
      - not judged (+23.80)
      - 15
 
+DRC windows
+-----------
+
+The sign-off run's drc check ran the deck on 85 of the die's 425 windows
+(seed 0). ``scripts/drc_seed_cover.py predict`` chose 30 seeds, seed 0
+among them, whose draws together reach every window of this layout; the
+other 29 ran as ``signoff run signoff/wrangel_tlc.toml --only drc --seed
+SEED -j 3``, each with its own ``--out``, four or five at a time on the
+final GDS of ``route12`` (MD5 b7c6f938f50626bbf2da929d828a3d62). Each
+gave ``PASS drc 3 of 3 items passed`` in 965 to 1,207 s. The script's
+check then held every clipped window file of the 30 runs to the window of
+its seed's draw:
+
+.. code-block:: text
+
+   drc_seed_cover: seed 0: 85 windows matched, 85 of 425 together
+   drc_seed_cover: seed 4565: 85 windows matched, 162 of 425 together
+   drc_seed_cover: seed 5556: 85 windows matched, 223 of 425 together
+   ...
+   drc_seed_cover: seed 154: 85 windows matched, 424 of 425 together
+   drc_seed_cover: seed 454: 85 windows matched, 425 of 425 together
+   drc_seed_cover: PASS, all 425 windows checked
+
+The seeds in the order of the cover, with the windows that each adds:
+4565 (77), 5556 (61), 12330 (46), 1070 (33), 1585 (26), 2436 (15),
+7244 (11), 1214 (8), 702 and 8836 (6), 4035 and 14621 (5), 5633 and
+15362 (4), 792, 919, 1377, 4776, 15668 and 19864 (3), 629, 748, 3377,
+3996, 7600 and 17456 (2), 114, 154 and 454 (1). The deck found no
+violation in any window of the layout.
+
 Not checked
 -----------
 
-- The drc check ran the deck on 85 of the die's 425 windows (seed 0). The
-  30 seeds that together draw every window of this layout are those listed
-  by ``scripts/drc_seed_cover.py predict``; the runs of the others are
-  reported in the closing lines of this record.
 - A clean build of 82cb284 was not run; the build of 9b1a48f was continued
   from ``hold_vt`` as described above.
 - Mutants 19, 22, 25, 29 and 100 (control) survive as in ``route11``. The

@@ -281,6 +281,6 @@ Runs
      - 0
      - +5.62 ps FF, every mode
      - 0
-     - 0, SIGNOFF PASS (deck on 85 of 425 windows)
+     - 0, SIGNOFF PASS (deck on 85 of 425 windows; all 425 with 29 more seeds)
      - 17,790
      - route12.rst

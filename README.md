@@ -73,7 +73,7 @@ that the SRAM gates save on these views is less on silicon.
 | Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 | 120,296 | 120,255 |
 | Die area (goal) | at most 41,400 um2 | 41,054.6 um2 | 40,170.5 um2 (163.674 by 245.43 um) | 40,170.5 um2 |
 | Utilization (floor) | at least 56% | 56.4% | 56.7% | 56.7% |
-| Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) | 0, 0 (deck on 85 of 425 windows) |
+| Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) | 0, 0 (deck on all 425 windows, 30 seeds) |
 | Setup, every mode and corner | WNS 0 | +20.64 ps at SS | +20.77 ps at SS | +14.75 ps at SS |
 | Hold, every mode and corner | WNS 0 | +5.83 ps at FF | +5.31 ps at FF | +5.62 ps at FF |
 | Clock insertion, port to every flop and gate, SS, late derate | at most 350 ps in every mode | 321.3, 298.6 ps; scan_clk 309.6, 320.8 ps | 322.0, 304.0 ps (every mode) | 333.8, 293.3 ps; scan_clk 329.9, 298.1 ps |
@@ -111,11 +111,6 @@ the ECO stage (`flow/eco.tcl`) is part of the flow and runs on every build.
 
 Open:
 
-- DRC windows: on route12 the sign-off run's deck checked 85 of 425
-  windows (seed 0). `make drc-seeds` runs the 30 seeds that together draw
-  every window, as `scripts/drc_seed_cover.py` picks them from the
-  command's own draw (about 17 min each on three cores); the runs made on
-  route12 are listed in `runs/route12.rst`.
 - route12 was built by one `make signoff` of 9b1a48f continued from the
   hold_vt stage at 82cb284, which the content stamps allow; a clean build
   of 82cb284 and a `signoff run --release` on route12 were not run.
@@ -195,10 +190,16 @@ The flow, stage by stage, each saving its database under `build/`:
     make signoff
     make own-checks
     make views
+    make drc-seeds
 
 `make signoff` runs the sign-off command on THREADS cores with `--record`,
 which renews `runs/signoff.csv`, and then `make own-checks`, the project's
-own scripts on the final database. It fails unless both pass. From an
+own scripts on the final database. It fails unless both pass.
+Sign-off's drc check runs the deck on 85 of the die's 425 windows, drawn by
+its seed; `make drc-seeds` runs the drc check with the 30 seeds whose draws
+together reach every window, as `scripts/drc_seed_cover.py` picks them from
+the command's own draw, and then checks that the runs covered the die
+(about 18 min a seed on three cores, DRC_SEED_JOBS at a time). From an
 empty build folder it took 2 h 29 min to the verdict at 12 threads for
 route12 (4 h 42 min for route11).
 
