@@ -139,10 +139,10 @@ Each fast tree has at most 350 ps of insertion delay from its port to
 every flop and clock gate at SS with the late derate, OCC included, in
 every mode, about 333 ps before the derate. The port buffer, the OCC gate
 and its mux are allocated up to 100 ps, which leaves about 230 ps below
-the OCC. The routed design of run ``route12`` reaches 333.8 ps on clk_est
+the OCC. The routed design of run ``route13`` reaches 333.8 ps on clk_est
 and 293.3 ps on clk_smp with sign-off's parasitics, of which 88.6 and
 79.7 ps lie between the port and the OCC output, and 329.9 and 298.1 ps
-from scan_clk in shift (run record ``route12``). The variants of the tree
+from scan_clk in shift (run record ``route13``). The variants of the tree
 tried before are in the run records ``cts3`` and ``route5`` to
 ``route8``.
 
@@ -250,7 +250,7 @@ inside the sign-off limit of 5% of the period or 30 ps.
 The split, and the 100 ps from the port to the OCC output, are allocations
 for building the tree. The targets are the register skew and the
 insertion, and the clock report prints the level figures without judging
-them. On ``route12`` at SS with the derates the skew at the registers is
+them. On ``route13`` at SS with the derates the skew at the registers is
 71.0 ps on clk_est and 59.5 ps on clk_smp. The clk_est gates lie within
 97.8 ps and the clk_smp gates within 61.7 ps, both over the trunk's
 allocation of 30.8 ps, and the leaf buffers within 66.2 and 55.2 ps, the

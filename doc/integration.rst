@@ -8,7 +8,7 @@ west edge, where the RX DFE of the same chain abuts, and the transmit
 reference comes in on the north edge from the TX DFE across the modem.
 Registers, test ports and pclk are on the south edge.
 
-Figures marked with run ``route12`` come from that run's routed design, its
+Figures marked with run ``route13`` come from that run's routed design, its
 sign-off and its hand-off views, on the outline that the flow sets.
 
 Placement and pins
@@ -99,8 +99,8 @@ each other in functional operation.
    * - Port
      - Period
      - Source
-     - Port to the latest register, SS / FF (run ``route12``)
-     - Mean arrival at the registers, SS / FF (run ``route12``)
+     - Port to the latest register, SS / FF (run ``route13``)
+     - Mean arrival at the registers, SS / FF (run ``route13``)
    * - clk_est
      - 888.889 ps
      - DSP PLL
@@ -133,7 +133,7 @@ The specification allows 350 ps from each fast port to every flop and
 clock gate at SS, OCC included, with the BUFx2_ASAP7_75t_R driver that it
 gives every input. With that driver the block reaches 333.8 ps on clk_est
 and 293.3 ps on clk_smp in func and capture, and 329.9 and 298.1 ps from
-scan_clk in shift (run ``route12``). Of this, the driver, the port buffer,
+scan_clk in shift (run ``route13``). Of this, the driver, the port buffer,
 the OCC gate and its mux take 88.6 ps on clk_est and 79.7 ps on clk_smp.
 
 The port budgets count from the register nearest the mean arrival, which the
@@ -141,7 +141,7 @@ views' SDC names with ``-reference_pin``, not from the clock pin. A register
 outside the block that exchanges data with the stream ports should
 therefore take clk_smp at the block's clk_smp pin arrival plus the mean
 arrival of the table. For the RX DFE and the TX DFE this is 242.4 ps at SS
-and 163.0 ps at FF (run ``route12``).
+and 163.0 ps at FF (run ``route13``).
 
 .. list-table::
    :header-rows: 1
@@ -232,12 +232,12 @@ Power and supply
 ----------------
 
 Power was analysed at TT and 0.7 V in func mode, with the switching activity
-of the testbench's sustained workload run (run ``route12``).
+of the testbench's sustained workload run (run ``route13``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Power at the workload, TT (run ``route12``)
+   * - Power at the workload, TT (run ``route13``)
      - One instance
      - Four instances
    * - Total
@@ -265,7 +265,7 @@ charged. The second is the specification's own allowance for each SRAM
 1.5 mW for the fakeregfile_64x64), which sign-off adds to each instance for
 the power and IR analysis. Budget both.
 
-One instance draws about 94 mA at 0.7 V (run ``route12``). The
+One instance draws about 94 mA at 0.7 V (run ``route13``). The
 specification allows 3% of static IR drop per rail, counted from the bump
 to the cell. Sign-off holds the block's M9 straps at the supply and
 measures the drop below them, so the drops of the block and of the modem's
@@ -277,8 +277,8 @@ only the rest.
 
    * - Rail
      - Limit
-     - Block, below its M9 straps (run ``route12``)
-     - Left for the modem's grid (run ``route12``)
+     - Block, below its M9 straps (run ``route13``)
+     - Left for the modem's grid (run ``route13``)
    * - VDD
      - 3% (21.0 mV)
      - 0.61% (4.29 mV)
@@ -289,7 +289,7 @@ only the rest.
      - 2.28% (15.98 mV)
 
 The worst drop on both rails lies at a clock tree pad at (113.9, 151.2) um
-(run ``route12``). The remaining share must hold at each
+(run ``route13``). The remaining share must hold at each
 instance's straps with all four instances at the workload.
 
 Estimates
@@ -298,7 +298,7 @@ Estimates
 The SRAMs have only typical Liberty views. Timing through them carries a
 10% derate each way, so every slack on an SRAM path is an estimate, and
 the worst setup path of sign-off, from the solver's workspace read to the
-rounding unit's exponent scan at +14.75 ps at SS (run ``route12``), is one
+rounding unit's exponent scan at +14.75 ps at SS (run ``route13``), is one
 of them. The SRAMs' power, and with it the
 total power and the IR drop above, rest on the same views. The kit has no
 LVS deck, so sign-off checks the layout against the netlist by tracing
@@ -372,11 +372,11 @@ Shift
 
 Shift all 16 chains together on scan_clk at up to 100 MHz. The chains hold
 11 x 1,076 flops on clk_est, 4 x 1,074 on clk_smp and one of 701 on pclk
-(run ``route12``), so a load takes 1,076 cycles. The shift simulation of
-run ``route12`` flushed a pattern through all 16 chains of the final
+(run ``route13``), so a load takes 1,076 cycles. The shift simulation of
+run ``route13`` flushed a pattern through all 16 chains of the final
 netlist. The flops are SDFH cells, which have only an inverted output, so a
 chain may invert. One of the 16 chains (7, the pclk chain) inverts in run
-``route12``, so take each chain's parity from the chain table of the
+``route13``, so take each chain's parity from the chain table of the
 netlist that you receive.
 
 The fast clocks reach only the OCCs' own flops during shift, so they may run
@@ -434,7 +434,7 @@ Each arrival includes the 2.5 ns input delay that the capture constraints
 give scan_en against scan_clk. The window already starts at the fall at the
 port, so this makes the margins smaller than they are. The check leaves out
 the capture clock's insertion delay at the flop, which adds to the margin,
-and the setup time of the SE pin, which takes from it. Run ``route12`` gave
+and the setup time of the SE pin, which takes from it. Run ``route13`` gave
 the following falling arrivals.
 
 .. list-table::
@@ -577,12 +577,12 @@ narrowest high and low phase of every output against 45% of its period. The
 routed version takes the OCCs, the pclk mux and the 21 buffers in front of
 them from the final database with their SDF at SS and FF, and its delays
 agree with static timing within 1 ps. Both ran in ``make own-checks`` of run
-``route12``.
+``route13``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Simulation (run ``route12``)
+   * - Simulation (run ``route13``)
      - Captures with two pulses, clk_est / clk_smp
      - clk_est, narrowest high / low
      - clk_smp, narrowest high / low
@@ -604,7 +604,7 @@ agree with static timing within 1 ps. Both ran in ``make own-checks`` of run
      - PASS
 
 No capture gave zero, one or three pulses, and the pclk tree's narrowest
-phase was 2,494.2 ps (49.9%) at SS (run ``route12``). The netlist check of
+phase was 2,494.2 ps (49.9%) at SS (run ``route13``). The netlist check of
 the same run found every flop, clock gate and SRAM clock pin of each fast
 domain behind its own OCC and both OCC gates' test enables tied low.
 
@@ -613,15 +613,15 @@ Hand-off views
 
 ``make views`` builds every view from the final database of one run, so
 take them together. It then reads each view back, and it fails if any
-check fails. The table gives the read-back of run ``route12``, for which
-``make views`` took 504 s.
+check fails. The table gives the read-back of run ``route13``, for which
+``make views`` took 607 s at VIEWS_JOBS=6.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - Read back (run ``route12``)
+     - Read back (run ``route13``)
    * - GDS
      - the routed and filled layout, with the SRAMs as empty cells
      - the same file as sign-off judged
@@ -649,7 +649,7 @@ port group by port group, with the block's flat slack without derates. The
 models' input margins are taken with the slew that the specification's
 BUFx2_ASAP7_75t_R driver gives at each input port, and the top adds the
 driver's delay, so the inputs read within 3.3 ps of that flat timing and the
-outputs' setup within 9.9 ps (run ``route12``). The reset and scan ports are
+outputs' setup within 9.9 ps (run ``route13``). The reset and scan ports are
 not judged. At the outputs the models read 12.0 to 28.2 ps more hold slack
 than flat timing without derates, and up to 33.9 ps more than flat timing
 with derates, so output hold is not judged and must not be taken from the

@@ -119,7 +119,7 @@ Coverage
 
 You measure line and branch coverage of the RTL over all twelve runs with
 ``signoff run signoff/wrangel_tlc.toml --only coverage``. In the sign-off of
-run ``route12`` it read 99.8% of lines (2,069 of 2,073) and 99.7% of
+run ``route13`` it read 99.8% of lines (2,069 of 2,073) and 99.7% of
 branches (1,014 of 1,017), against a bar of 90% for each, and CI runs it
 beside the flow. The sign-off configuration
 excludes six decisions that no input reaches, with the reason for each: two
@@ -233,7 +233,7 @@ Mutants
 -------
 
 The sign-off tool's draw of mutants catches 26 of 30 over all modules and
-19 of 20 in control logic in the sign-off of run ``route12``, above the
+19 of 20 in control logic in the sign-off of run ``route13``, above the
 bars of 85% and 70%. Two survivors have no test: bit 9 of the estimator
 feed's rounding sum inverted in its saturation compare, and the receive
 delay's in_flight held at 0.

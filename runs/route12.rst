@@ -1,9 +1,12 @@
 Run route12: release 1.2, the solver's pivot capture repaired
 =============================================================
 
-Run ``route12`` built release 1.2 with one ``make signoff`` in a clean
-clone of commit 9b1a48f, with ``build/`` linked to an empty folder, the
-locked files beside it and ``signoff/pending`` empty, at 12 threads. It
+Run ``route12`` is the first layout of release 1.2: one ``make signoff``
+in a clean clone of commit 9b1a48f, with ``build/`` linked to an empty
+folder, the locked files beside it and ``signoff/pending`` empty, at 12
+threads, continued at 82cb284 as the build table below gives. Release 1.2
+is signed off by run ``route13`` (``runs/route13.rst``), one clean ``make
+signoff`` of b883398, whose database equals this run's. ``route12``
 differs from ``route11`` (``runs/route11.rst``) in one RTL statement and in
 the bench; constraints and flow are those of ``route11``. The layout of
 ``route11`` was no longer at hand, so the repair was laid out anew rather
@@ -102,8 +105,8 @@ clk_est window less 120 ps. A Vt swap changes no pin shape and needs no
 routing. On the first build's final database, the twelve buffers of the
 chain alone gave +108.4 ps with sign-off's parasitics. In the flow the
 step read the latest fall at 3,946.3 ps, 311 ps later than the check reads
-with sign-off's parasitics, and swapped 256 buffers. The difference was not
-traced; it errs on the safe side and costs 256 SLVT cells.
+with sign-off's parasitics, and swapped 255 buffers. The difference was not
+traced; it errs on the safe side and costs 255 SLVT cells.
 
 Sign-off
 --------
@@ -287,9 +290,9 @@ violation in any window of the layout.
 Not checked
 -----------
 
-- A clean build of 82cb284 was not run; the build of 9b1a48f was continued
-  from ``hold_vt`` as described above.
+- This build of 9b1a48f was continued from ``hold_vt`` as described
+  above; the clean build of the release is ``route13``.
 - Mutants 19, 22, 25, 29 and 100 (control) survive as in ``route11``. The
   new case was added for the pivot test alone and no survivor gained a
   test.
-- No ``signoff run --release`` was run on this layout.
+- No ``signoff run --release`` was run on this build; ``route13`` has one.

@@ -284,3 +284,13 @@ Runs
      - 0, SIGNOFF PASS (deck on 85 of 425 windows; all 425 with 29 more seeds)
      - 17,790
      - route12.rst
+   * - route13
+     - b883398 (design of 82cb284)
+     - sign-off of release 1.2: one clean make signoff, database equal to route12's; views rebuilt and read back; --release
+     - +14.75 (SS, all clocks)
+     - 0
+     - +5.62 ps FF, every mode
+     - 0
+     - 0, SIGNOFF PASS (deck on 85 of 425 windows; route12's seed runs cover all 425 on the same shapes)
+     - 17,790
+     - route13.rst

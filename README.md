@@ -11,21 +11,18 @@ eight sub-blocks, and solves for eight complex coefficients with an LDL
 solver. Registers are on APB3. The block is one flat level, `wrangel_tlc`, on
 ASAP7, with seven SRAMs, and the modem places it four times.
 
-Release 1.2 repairs the LDL solver's pivot test. The solver took the flag
-that exempts the column-0 pivot D_0 (the jammer power) from the floor from
-its column counter, which still held the previous solve's last column when
-D_0 was read, so every solve after a successful one held D_0 to the floor,
-and with FLOOR_SHIFT placing the floor above D_0 every second solve failed.
-The flag now follows the kind of pivot read. The bench's singular run ends
-with a new case (`pivot_floor`, FLOOR_SHIFT 12) that fails on the old
-capture and passes on the repair, and sign-off plants the old capture as a
-fault. Release 1.2 is the design of commit 82cb284, laid out as run
-`route12` (`runs/route12.rst`): **SIGNOFF PASS** with 29 checks and `make
-own-checks` PASS. Its flow adds one step to release 1.1's, which makes the
-scan_en buffers ahead of late SE pins SLVT, since the new placement's
-scan_en chain missed the capture window by 76.4 ps. The hand-off views of
-route12 are built and their read-back passes. Its documents and records
-follow in later commits.
+Release 1.2 is commit b883398, whose RTL, constraints, tests and flow are
+those of commit 82cb284. It is release 1.1 with the LDL solver's pivot test
+repaired, so that only the pivots of columns 1 to 8 are held to the floor
+and the column-0 pivot D_0 only to be positive, a bench case for that test
+(`pivot_floor`) with the old test planted as a sign-off fault, and a last
+step in the hold_vt stage that makes the scan_en buffers ahead of late SE
+pins SLVT. It was signed off by one `make signoff` of b883398 in a clean
+clone, with `build/` linked to an empty folder, the locked files in place
+and `signoff/pending` empty: run `route13` (`runs/route13.rst`), **SIGNOFF
+PASS** with 29 checks and `make own-checks` PASS, 2 h 43 min to the verdict
+at 12 threads; `signoff run --release` on that build passes with 30 checks,
+and its hand-off views are built and read back.
 
 Release 1.1 cut the power of release 1.0 at the workload from 96.9 mW to
 65.6 mW (TT, sign-off's figure), and outside the SRAMs from 61.0 to
@@ -48,7 +45,7 @@ link `build/` to an empty folder, copy the locked files in and run
     ln -s /var/cache/EMPTY_FOLDER build
     make signoff
 
-![Routed layout (route12, drawn by make picture from its final database): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
+![Routed layout (route13, drawn by make picture from its final database): sample path green, estimator blue, solver red, registers orange, FIFO purple, OCCs black, SRAMs dark grey, top-level clock and repair buffers light grey](doc/layout_route.png)
 
 ## Targets and results
 
@@ -58,7 +55,7 @@ The views charge about 2.69 pJ on every SRAM clock edge whatever the
 enables, so the SRAM figures of 1.0 overstate an idle SRAM and the 20.9 mW
 that the SRAM gates save on these views is less on silicon.
 
-| Target | Specification | route9 (1.0, 4849972) | route11 (1.1, 864ee3d) | route12 (1.2, 82cb284) |
+| Target | Specification | route9 (1.0, 4849972) | route11 (1.1, 864ee3d) | route13 (1.2, b883398) |
 |---|---|---|---|---|
 | Power at the workload, TT | at most 85.0 mW (1.1) | 96.9 mW | 65.6 mW | 65.8 mW |
 | Power outside the SRAMs | at most 55.0 mW (1.1) | 61.0 mW | 50.5 mW | 50.7 mW |
@@ -73,7 +70,7 @@ that the SRAM gates save on these views is less on silicon.
 | Synthesized cells | sign-off setting 104,000, held to 1.5 times (156,000) | 121,789 | 120,296 | 120,255 |
 | Die area (goal) | at most 41,400 um2 | 41,054.6 um2 | 40,170.5 um2 (163.674 by 245.43 um) | 40,170.5 um2 |
 | Utilization (floor) | at least 56% | 56.4% | 56.7% | 56.7% |
-| Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) | 0, 0 (deck on all 425 windows, 30 seeds) |
+| Routing violations, DRC deck | 0 | 0, 0 (deck on 85 of 425 windows; 355 with eleven more seeds) | 0, 0 (deck on 85 of 425 windows) | 0, 0 (deck on all 425 windows: 30 seeds on route12's GDS, whose shapes are route13's) |
 | Setup, every mode and corner | WNS 0 | +20.64 ps at SS | +20.77 ps at SS | +14.75 ps at SS |
 | Hold, every mode and corner | WNS 0 | +5.83 ps at FF | +5.31 ps at FF | +5.62 ps at FF |
 | Clock insertion, port to every flop and gate, SS, late derate | at most 350 ps in every mode | 321.3, 298.6 ps; scan_clk 309.6, 320.8 ps | 322.0, 304.0 ps (every mode) | 333.8, 293.3 ps; scan_clk 329.9, 298.1 ps |
@@ -83,14 +80,14 @@ that the SRAM gates save on these views is less on silicon.
 | Scan chains | 16, balanced within 10% in each domain | 16, shift simulation passes | 16, shift simulation passes | 16, shift simulation passes |
 | SLVT share | at most 25% of cells | 24.0% | 24.0% | 24.2% |
 | scan_en window, worst margin (SS, late derate) | inside the capture window | 61.3 ps | 117.4 ps | 108.0 ps |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; --release PASS, 29 | SIGNOFF PASS, 29 checks |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks; --release PASS, 29 | SIGNOFF PASS, 29 checks; own checks PASS; --release PASS, 30 |
 
 The scan_en window counts from the scan_clk edge that scan_en's input
 delay of 2.5 ns refers to, and leaves out the capture clock's insertion at
 the flop (in its favour) and the SE setup time (against it). Sign-off's
-rtl check on route9 proved 51,223 of 51,244 compare points and left 21
-ring registers of the constant-term lanes on 64 random runs of 20,000
-cycles, which it notes as not a full proof.
+rtl check on route13 proved 51,229 of 51,255 compare points and left 26
+ring registers of the constant-term lanes on 20,000 random cycles, which
+it notes as not a full proof.
 
 ## Status
 
@@ -100,23 +97,23 @@ against 1.0 with the same repair applied to 1.0's RTL; the scan_en step of
 the hold_vt stage; the hand-off views' timing models with the driver's
 slew at the inputs, whose read-back now passes (APB inputs' setup at SS
 within 0.5 ps of flat timing, against 12.49 ps on route11); and the
-integration notes and clocking document on route12's layout and views.
+integration notes and clocking document on the release's layout and views;
+and the DRC deck on every window of the die.
 Closed in 1.1: the power record of 1.0 (`runs/power1.rst`), the SRAM and
 register gates, the tree changes, the smaller core, the ECO's SPEF names
 (`runs/eco3.rst`), the scan_en window and the RTL output comparison among
 the own checks, and the rtl check's register pairing.
 
-No script or patch of an ECO or metal change on an earlier layout is kept;
-the ECO stage (`flow/eco.tcl`) is part of the flow and runs on every build.
+Every ECO and metal change is a stage of the flow (`flow/eco.tcl`,
+`flow/route_fix.tcl`, `flow/hold_vt.tcl` with `flow/scan_en_vt.tcl`,
+`flow/hold_buffer.tcl`) and runs on every build; the tree holds no ECO
+script or patch outside the flow.
 
 Open:
 
-- route12 was built by one `make signoff` of 9b1a48f continued from the
-  hold_vt stage at 82cb284, which the content stamps allow; a clean build
-  of 82cb284 and a `signoff run --release` on route12 were not run.
 - In the flow the scan_en step reads the latest fall 311 ps later than the
   own check does on sign-off's parasitics, so it makes more buffers SLVT
-  (256) than the margin needs; the cause is not traced.
+  (255) than the margin needs; the cause is not traced.
 - Mutants 25 (the estimator feed's rounding) and 29 (the receive delay's
   in_flight held at 0) survive, with 19, 22 and 100 argued equivalent in
   the verification plan but not proved.
@@ -142,7 +139,7 @@ Open:
 It builds the views from the final database and sign-off's parasitics
 into `build/wrangel_tlc/views/` (none is committed) and then runs
 `make views-readback`. It needs a routed `final` stage and a sign-off run,
-never rebuilds the layout, and took 504 s for route12 at VIEWS_JOBS=6.
+never rebuilds the layout, and took 607 s for route13 at VIEWS_JOBS=6.
 
 | View | Contents |
 |---|---|
@@ -200,8 +197,8 @@ its seed; `make drc-seeds` runs the drc check with the 30 seeds whose draws
 together reach every window, as `scripts/drc_seed_cover.py` picks them from
 the command's own draw, and then checks that the runs covered the die
 (about 18 min a seed on three cores, DRC_SEED_JOBS at a time). From an
-empty build folder it took 2 h 29 min to the verdict at 12 threads for
-route12 (4 h 42 min for route11).
+empty build folder it took 2 h 43 min to the verdict at 12 threads for
+route13 (4 h 42 min for route11).
 
 Stages are redone when the content of their inputs changes, and a change
 of THREADS redoes every stage, since results repeat exactly only at a
