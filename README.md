@@ -176,9 +176,9 @@ It installs what it needs, starts the flow through global placement in the
 background, runs `signoff run signoff/wrangel_tlc.toml --only
 lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
 placed database and the floorplan check. CI is aimed at 20 minutes. At commit
-82cb284, in a clean clone with an empty HOME and CI_THREADS=2,
-CI_SIGNOFF_CORES=1, it passed in 23.7 minutes beside a layout run at 12
-threads.
+ab10640, in a clean clone with an empty HOME and the default CI_THREADS=8
+and CI_SIGNOFF_CORES=6, it passed in 12.7 minutes on an otherwise idle
+machine.
 
 The flow, stage by stage, each saving its database under `build/`:
 
