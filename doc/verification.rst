@@ -59,7 +59,11 @@ every check passed.
      - L1, L2, L3, R2
    * - reset_apb
      - presetn alone: registers to their reset values, live configuration
-       and active set kept, an access in the first cycle after release
+       and active set kept, an access in the first cycle after release.
+       Then both fast domains are reset and released while presetn is
+       low: 20 pclk cycles after presetn rises, and again after the
+       post-reset fetches, IRQ_STATUS reads zero and irq is low, since no
+       event occurred
      - L2, L3
    * - gaps
      - Gaps of 1, 5 and 10,000 slots, drops of early samples, samples off
@@ -69,7 +73,13 @@ every check passed.
      - L4, O1
    * - fll
      - CW jammer at +30 MHz with the base word 200 kHz off and exact; the
-       correction settles within 100 LSB
+       correction settles within 100 LSB. Then the ``fll_strong`` case:
+       amplitude 26,000 with the base word 1.2 MHz above the jammer and
+       both loop shifts two steps higher, so that B_I passes half scale
+       with both signs and B_Q passes it too while the loop pulls in.
+       Every output and the final correction are compared bit for bit.
+       The case ends before the loop settles, so the 100 LSB bound, which
+       the specification gives for amplitude 10,000, is not applied
      - O3
    * - delay
      - Transmit delay D = 0, 1, 2, 511, 1022 and 1023 bit for bit against the
@@ -96,7 +106,13 @@ every check passed.
        effect at the next close (``pause``). NCO_BASE written from 0x3FFFFF
        to 0x400000 at 0 to 10 pclk cycles after rst_smp_n rises: a write
        during the fetch is held, and the live word is the old or the new one
-       (``nco_low``, ``nco_high``)
+       (``nco_low``, ``nco_high``). Last, the filter taps switch twelve
+       times between cases ``taps_a`` and ``taps_b`` while samples flow.
+       The two share their stream, with the FLL off, and differ in every
+       tap, so only B differs. The estimator is stopped at the close
+       after set 1, which stays in use. Every output must match one
+       case's taps, and each apply must move the outputs to the other
+       case once, within 64 samples
      - L3, R4, R5
    * - saturation
      - Both sets of the ``saturation`` case take cs 0 with c_0 saturated
@@ -136,13 +152,39 @@ Planted faults
 
 The sign-off tool's faults check plants each ``[[fault]]`` of the
 configuration in a copy of the project and requires a passing item to
-fail. ``tests/faults/pivot_first_column.patch`` puts back the solver's old
-pivot capture, which took the column-0 flag from the column counter; that
-counter still holds the previous solve's last column when PHASE_PIVOT reads
-D_0, so every solve after a successful one held D_0 to the floor. The
-singular run must fail on it. Run by hand on commit 9b1a48f with the patch
-applied, the ``pivot_floor`` case read 3 solves and 3 failures against 6
-and 0, set 3 in use after six closes and SOLVE_FAILED raised.
+fail. There are four. ``tests/faults/pivot_first_column.patch`` puts back
+the solver's old pivot capture, which took the column-0 flag from the column
+counter; that counter still holds the previous solve's last column when
+PHASE_PIVOT reads D_0, so every solve after a successful one held D_0 to the
+floor. The singular run must fail on it. Run by hand on commit 9b1a48f with
+the patch applied, the ``pivot_floor`` case read 3 solves and 3 failures
+against 6 and 0, set 3 in use after six closes and SOLVE_FAILED raised.
+
+The other three are one-line faults that passed every bench run until the
+tests above were added. The faults check of the working tree caught each
+of them (``signoff run --only faults``, 397 s on three cores):
+
+- ``downmix_jammer_bit14.patch`` feeds the discriminator B_I through bits
+  14:0, so bit 14 stands in for the sign. The fll run fails on its
+  ``fll_strong`` case: SMP_FLL_CORR reads 179,007 at the end against the
+  model's -81,218. The other cases keep B within half scale or run with the
+  FLL off, and there the two forms agree.
+- ``smp_cfg_midslot.patch`` makes a copied sample path configuration live in
+  the cycle after the copy instead of at the next slot boundary. The apb run
+  fails in its tap switch: 8 of the 12 switches give one output that matches
+  neither case's taps (the first is output 913); the other 4 show no mixed
+  output, as when the copy falls in the last cycle of a slot, where both
+  forms load on the same edge. The fault also makes values live before the
+  first slot after a reset, but nothing reads the live configuration then,
+  so no output shows that part; this is argued, not proved.
+- ``est_event_reset.patch`` resets the estimator's pending-event flag to
+  one, so each estimator reset raises a solve-failed event as it ends. In
+  the runs that reset the estimator alone, that event reached pclk while the
+  estimator's reset flag was still set there, so it was not recorded, as the
+  interface description requires of events in a reset. The reset_apb run
+  therefore resets both fast domains inside presetn, whose reset clears the
+  event synchroniser and holds the request unacknowledged until presetn
+  rises: IRQ_STATUS then reads 0x2 against 0.
 
 Own checks outside the bench
 ----------------------------

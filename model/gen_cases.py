@@ -42,6 +42,11 @@ PIVOT_ENV_SHIFT = 10
 PIVOT_REG_SHIFT = 9
 PIVOT_FLOOR_SHIFT = 12
 PIVOT_CLOSES = 6
+FLL_STRONG_JAMMER = 26000.0
+FLL_STRONG_OFFSET = 6 * FLL_OFFSET_WORD
+FLL_STRONG_KP_SHIFT = 18
+FLL_STRONG_KI_SHIFT = 15
+TAP_SWITCH_TAPS = [723, 1108, 1486, 1807, 2021, 2096]
 
 
 # signal sources
@@ -270,6 +275,65 @@ cross-modulation, the transmit reference running. %s""" % (JAMMER_WORD, tuning)
         run_case(root, name, config, parts["rx"], parts["tx"], valid, description)
 
 
+def fll_strong(root):
+    word = JAMMER_WORD + FLL_STRONG_OFFSET
+    config = base_config(nco_base=word, fll_kp_shift=FLL_STRONG_KP_SHIFT,
+                         fll_ki_shift=FLL_STRONG_KI_SHIFT)
+    slots = 512 + 64
+    parts = scene(np.random.default_rng(11), slots, config, jammer_amplitude=FLL_STRONG_JAMMER,
+                  desired_rms=0.0, xmod_level=0.0, noise_rms=4.0)
+    valid = [1] * slots
+
+    # the discriminator must see B_I past half scale with both signs, and B_Q past it
+    def check(result):
+        jammer = result["path"]["b"]
+        b_i = [b[0] for b in jammer]
+        b_q = [b[1] for b in jammer]
+        if max(b_i) < 16384 or min(b_i) > -16385 or max(abs(b) for b in b_q) < 16384:
+            raise RuntimeError("fll_strong case keeps B inside half scale")
+
+    description = """
+FLL at a strong jammer: a CW jammer at +30 MHz (frequency word %d, amplitude %d) with noise of
+rms 4 and no cross-modulation, NCO_BASE %d LSB (%.0f kHz) above it, FLL_KP_SHIFT %d and
+FLL_KI_SHIFT %d, two steps above the workload's, since the loop gain grows with the jammer's
+power. While the loop pulls in, the filtered jammer B_I passes half scale with both signs and
+B_Q passes it as well, so values whose bit 15 differs from bit 14 reach both discriminator
+operands. The case is shorter than the pull-in, so the correction has not settled at its end;
+each output and the final correction are compared bit for bit.""" % (
+        JAMMER_WORD, FLL_STRONG_JAMMER, FLL_STRONG_OFFSET,
+        FLL_STRONG_OFFSET / 2.0 ** 24 * SAMPLE_RATE_MHZ * 1000, FLL_STRONG_KP_SHIFT,
+        FLL_STRONG_KI_SHIFT)
+    run_case(root, "fll_strong", config, parts["rx"], parts["tx"], valid, description,
+             adjust=check)
+
+
+def tap_switch(root):
+    slots = 3 * 512 + 64
+    results = {}
+    for name, taps in (("taps_a", list(FILTER_TAPS)), ("taps_b", list(TAP_SWITCH_TAPS))):
+        config = base_config(nco_base=JAMMER_WORD, fll_enable=0, filter_taps=taps)
+        parts = scene(np.random.default_rng(12), slots, config)
+        valid = [1] * slots
+        description = """
+Filter tap switch: the workload's signals with the FLL off and NCO_BASE on the jammer, so the
+down-mixed values do not depend on the filter taps. Cases taps_a and taps_b share their
+stimulus and differ only in FILTER_TAP0 to FILTER_TAP5 (%s and %s, every tap different), so
+their ingredients differ only in B. The testbench switches the taps between the two while the
+stream runs, and every output must be computed with one whole set of taps.""" % (
+            ", ".join(map(str, FILTER_TAPS)), ", ".join(map(str, TAP_SWITCH_TAPS)))
+        results[name] = run_case(root, name, config, parts["rx"], parts["tx"], valid, description)
+    first = model.expected_lines(results["taps_a"])["ingredients"]
+    second = model.expected_lines(results["taps_b"])["ingredients"]
+    if len(first) != len(second):
+        raise RuntimeError("taps_a and taps_b differ in length")
+    for a, b in zip(first, second):
+        value_a = int(a, 16)
+        value_b = int(b, 16)
+        b_mask = ((1 << 32) - 1) << 160
+        if (value_a ^ value_b) & ~b_mask:
+            raise RuntimeError("taps_a and taps_b differ outside B")
+
+
 def delays(root):
     for delay in (0, 1, 2, 511, 1022, 1023):
         config = base_config(tx_delay=delay)
@@ -474,9 +538,9 @@ set follows every close.""" % (PIVOT_JAMMER, PIVOT_TX_RMS, PIVOT_ENV_SHIFT, PIVO
 
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
-    builders = {"workload": workload, "fll": fll, "delay": delays, "nojammer": nojammer,
+    builders = {"workload": workload, "fll": fll, "fll_strong": fll_strong, "delay": delays, "nojammer": nojammer,
                 "gaps": gaps, "restart": restart, "pause": pause, "nco": nco,
-                "saturation": saturation, "pivot_floor": pivot_floor}
+                "saturation": saturation, "pivot_floor": pivot_floor, "tap_switch": tap_switch}
     default_out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser.add_argument("--out", default=default_out)
     parser.add_argument("cases", nargs="*", default=list(builders),

@@ -148,3 +148,21 @@ reason = "Request and acknowledge levels of the four-phase handshakes, the FIFO'
 [[fault]]
 patch = "tests/faults/pivot_first_column.patch"
 fails = "bench:run/test=singular"
+
+# The discriminator's B_I operand cut to bits 14:0: the fll run's fll_strong case takes B_I past
+# half scale with both signs, so the FLL correction and every later output differ.
+[[fault]]
+patch = "tests/faults/downmix_jammer_bit14.patch"
+fails = "bench:run/test=fll"
+
+# A sample path configuration made live in the cycle after its copy rather than at the next slot
+# boundary: the apb run's tap switch finds outputs whose B(m) mixes the taps of two cases.
+[[fault]]
+patch = "tests/faults/smp_cfg_midslot.patch"
+fails = "bench:run/test=apb"
+
+# The estimator's event flag reset to one: the reset_apb run resets both fast domains inside
+# presetn and finds IRQ_STATUS.SOLVE_FAILED set although no solve ran.
+[[fault]]
+patch = "tests/faults/est_event_reset.patch"
+fails = "bench:run/test=reset_apb"

@@ -214,6 +214,14 @@ module wrangel_tlc_tb;
   int cfg_reg_shift;
   int cfg_floor_shift;
 
+  // Ingredients of a second case that shares the stimulus and differs only in the filter taps,
+  // for outputs computed after a tap switch (tap_side 1)
+  logic [224:0] ingredient_alt [INGREDIENT_DEPTH];
+  string alt_case_name = "";
+  int tap_side = 0;
+  int tap_switches_pending = 0;
+  int tap_switches_seen = 0;
+
   function automatic bit file_present(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -816,6 +824,9 @@ module wrangel_tlc_tb;
     dropped_count = 0;
     output_count = 0;
     checked_count = 0;
+    tap_side = 0;
+    tap_switches_pending = 0;
+    tap_switches_seen = 0;
     value_checks = 1'b1;
   endtask
 
@@ -851,6 +862,7 @@ module wrangel_tlc_tb;
     logic [31:0] expected_next;
     logic [260:0] readback;
     logic [223:0] line;
+    logic [223:0] other;
     bit has_next;
     if (int'(item.index) >= check_limit)
       return;
@@ -862,10 +874,30 @@ module wrangel_tlc_tb;
                        ingredient_count, case_name));
       return;
     end
-    line = ingredient[item.index][223:0];
+    line = tap_side == 0 ? ingredient[item.index][223:0] : ingredient_alt[item.index][223:0];
     expected = cancel(line, known_set[active_set]);
     if (item.data == expected)
       return;
+
+    // A tap switch that was applied moves the outputs to the other taps' ingredients once, and
+    // an output computed with taps of both kinds matches neither
+    if (tap_switches_pending > 0) begin
+      other = tap_side == 0 ? ingredient_alt[item.index][223:0] : ingredient[item.index][223:0];
+      if (item.data == cancel(other, known_set[active_set])) begin
+        tap_side = 1 - tap_side;
+        tap_switches_pending--;
+        tap_switches_seen++;
+        note($sformatf("filter taps of case %s in use from output %0d (rx_in cycle %0d)",
+                       tap_side == 0 ? case_name : alt_case_name, item.index, item.in_cycle));
+        return;
+      end
+      sample_failures++;
+      if (sample_failures <= REPORT_LIMIT)
+        fail($sformatf("output %0d is %s during a filter tap switch: the taps in use give %s, the new taps %s",
+                       item.index, iq(item.data), iq(expected),
+                       iq(cancel(other, known_set[active_set]))));
+      return;
+    end
     has_next = active_set + 1 < known_set.size();
     expected_next = has_next ? cancel(line, known_set[active_set + 1]) : expected;
     if (has_next && item.data == expected_next) begin
@@ -1917,6 +1949,8 @@ module wrangel_tlc_tb;
       fail("the first access after presetn was not served normally");
   endtask
 
+  localparam int IRQ_QUIET_CYCLES = 20;
+
   task automatic run_reset_apb();
     bit loaded;
     logic [31:0] unused;
@@ -1968,6 +2002,28 @@ module wrangel_tlc_tb;
     play_until_sample(accepted_count + 200);
     stop_stimulus();
     finish_case(1'b0);
+
+    // Both fast domains reset and released while presetn is low. Their reset flags clear on
+    // pclk before presetn rises, and no event occurred, so IRQ_STATUS must stay zero once the
+    // register file runs again, well past the five pclk cycles in which an event sets its bit.
+    note("both fast domains reset and released while presetn is low");
+    @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    #20;
+    assert_fast_reset(SMP);
+    assert_fast_reset(EST);
+    #20;
+    release_fast_reset(SMP, 1'b0);
+    release_fast_reset(EST, 1'b0);
+    pclk_cycles(12);
+    release_presetn();
+    pclk_cycles(IRQ_QUIET_CYCLES);
+    expect_register_reset("after fast-domain resets within presetn");
+    if (irq !== 1'b0)
+      fail("irq is high after fast-domain resets within presetn");
+    wait_status_clear(32'hF, "fetches after presetn");
+    expect_register(REG_IRQ_STATUS, 32'd0, "after the fetches that follow presetn");
     latency_figure();
   endtask
 
@@ -2020,8 +2076,11 @@ module wrangel_tlc_tb;
     latency_figure();
   endtask
 
+  // The specification bounds the settled correction for fll_offset and fll_exact. Case
+  // fll_strong ends before its loop has settled and is compared bit for bit only: its jammer
+  // takes B past half scale, where the sign bit of each discriminator operand differs from bit 14.
   task automatic run_fll();
-    string cases [2] = '{"fll_offset", "fll_exact"};
+    string cases [3] = '{"fll_offset", "fll_exact", "fll_strong"};
     foreach (cases[c]) begin
       bit loaded;
       snapshot_t view;
@@ -2051,7 +2110,7 @@ module wrangel_tlc_tb;
       end
       note($sformatf("%s: %0d read-backs, correction off by at most %0d LSB %s", cases[c], reads,
                      worst, expected == 0 ? "over the run" : "over its last quarter"));
-      if (worst > FLL_TOLERANCE)
+      if (cases[c] != "fll_strong" && worst > FLL_TOLERANCE)
         fail($sformatf("%s: FLL correction strays %0d LSB from %0d, more than %0d", cases[c], worst,
                        expected, FLL_TOLERANCE));
       finish_case(1'b1);
@@ -2394,6 +2453,79 @@ module wrangel_tlc_tb;
       fail($sformatf("%0d rx_in samples never left rx_out", input_cycles.size()));
   endtask
 
+  // Filter taps switched while the stream runs
+  // Cases taps_a and taps_b share their stimulus, with the FLL off, and differ only in their
+  // taps, so their ingredients differ only in B. Once set 1 is in use the estimator is stopped
+  // at its next close, which keeps set 1, and the taps alternate between the two cases, each
+  // switch written to the shadow registers and applied while samples flow. A switch takes effect
+  // between two slots, so every output is computed with the taps of one case, the switch moves
+  // the outputs from one case to the other once, and it must be seen within 64 samples of the
+  // apply. Taps that change within a slot give B(m) from taps of both cases, which neither
+  // case explains.
+  localparam int TAP_SWITCHES = 12;
+  localparam int TAP_SWITCH_SAMPLES = 64;
+
+  task automatic tap_switch_sweep();
+    bit loaded;
+    logic [15:0] taps [2][6];
+    int alt_samples;
+    int first_sample;
+    load_case("taps_b", loaded);
+    if (!loaded)
+      return;
+    foreach (ingredient[i])
+      ingredient_alt[i] = ingredient[i];
+    alt_samples = ingredient_count;
+    alt_case_name = case_name;
+    foreach (taps[1][i])
+      taps[1][i] = cfg_filter_tap[i];
+    begin_case("taps_a", 32'd0, loaded);
+    if (!loaded)
+      return;
+    foreach (taps[0][i])
+      taps[0][i] = cfg_filter_tap[i];
+    if (alt_samples != ingredient_count || cfg_fll_enable != 0)
+      fail("cases taps_a and taps_b should share a stream of the same length with the FLL off");
+    foreach (taps[0][i])
+      if (taps[0][i] == taps[1][i])
+        fail($sformatf("cases taps_a and taps_b share FILTER_TAP%0d", i));
+    note($sformatf("filter tap switch: %0d switches between cases taps_a and taps_b while samples flow",
+                   TAP_SWITCHES));
+    start_stimulus(0, stim_used);
+    wait_for_set(1, 2000);
+    apb_write(REG_EST_CONTROL, est_control_word(cfg_floor_shift) & ~32'h1);
+    command(APPLY_EST);
+    for (int k = 0; k < TAP_SWITCHES; k++) begin
+      for (int i = 0; i < 6; i++)
+        apb_write(REG_FILTER_TAP0 + 12'(4 * i), {16'd0, taps[1 - tap_side][i]});
+      first_sample = accepted_count;
+      tap_switches_pending++;
+      command(APPLY_SMP);
+      while (tap_switches_pending > 0 && stim_active &&
+             accepted_count < first_sample + TAP_SWITCH_SAMPLES)
+        @(stream_progress);
+      if (tap_switches_pending > 0) begin
+        fail($sformatf("tap switch %0d: no output used the new taps within %0d samples of the apply",
+                       k, TAP_SWITCH_SAMPLES));
+        break;
+      end
+      smp_cycles(k % 4 + 1);
+    end
+    play_until_sample(accepted_count + 16);
+    stop_stimulus();
+    smp_cycles(LATENCY_LIMIT + 4);
+    drain_checks();
+    note($sformatf("filter tap switch: %0d of %0d switches seen, %0d outputs checked, set %0d in use",
+                   tap_switches_seen, TAP_SWITCHES, checked_count, active_set));
+    if (tap_switches_seen != TAP_SWITCHES)
+      fail($sformatf("%0d of %0d filter tap switches were seen at rx_out", tap_switches_seen,
+                     TAP_SWITCHES));
+    if (active_set != 1)
+      fail($sformatf("set %0d in use after the estimator was stopped, expected set 1", active_set));
+    if (input_cycles.size() != 0)
+      fail($sformatf("%0d rx_in samples never left rx_out", input_cycles.size()));
+  endtask
+
   task automatic run_apb();
     bit loaded;
     snapshot_t prior;
@@ -2495,6 +2627,7 @@ module wrangel_tlc_tb;
     stop_stimulus();
     finish_case(1'b0);
     fetch_write_sweep();
+    tap_switch_sweep();
     latency_figure();
   endtask
 
