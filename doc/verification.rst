@@ -160,9 +160,9 @@ floor. The singular run must fail on it. Run by hand on commit 9b1a48f with
 the patch applied, the ``pivot_floor`` case read 3 solves and 3 failures
 against 6 and 0, set 3 in use after six closes and SOLVE_FAILED raised.
 
-The other three are one-line faults that passed every bench run until the
-tests above were added. The faults check of the working tree caught each
-of them (``signoff run --only faults``, 397 s on three cores):
+The other three are one-line faults of the RTL, each caught by one run.
+The faults check of the working tree caught each of them
+(``signoff run --only faults``, 397 s on three cores):
 
 - ``downmix_jammer_bit14.patch`` feeds the discriminator B_I through bits
   14:0, so bit 14 stands in for the sign. The fll run fails on its
