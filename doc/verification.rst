@@ -135,7 +135,7 @@ Coverage
 
 You measure line and branch coverage of the RTL over all twelve runs with
 ``signoff run signoff/wrangel_tlc.toml --only coverage``. In the sign-off of
-run ``route13`` it read 99.8% of lines (2,069 of 2,073) and 99.7% of
+run ``route14`` it read 99.8% of lines (2,069 of 2,073) and 99.7% of
 branches (1,014 of 1,017), against a bar of 90% for each, and CI runs it
 beside the flow. The sign-off configuration
 excludes six decisions that no input reaches, with the reason for each: two
@@ -161,8 +161,8 @@ the patch applied, the ``pivot_floor`` case read 3 solves and 3 failures
 against 6 and 0, set 3 in use after six closes and SOLVE_FAILED raised.
 
 The other three are one-line faults of the RTL, each caught by one run.
-The faults check of the working tree caught each of them
-(``signoff run --only faults``, 397 s on three cores):
+In the sign-off of run ``route14`` the faults check caught each of them
+(152 s on 12 cores):
 
 - ``downmix_jammer_bit14.patch`` feeds the discriminator B_I through bits
   14:0, so bit 14 stands in for the sign. The fll run fails on its
@@ -275,7 +275,7 @@ Mutants
 -------
 
 The sign-off tool's draw of mutants catches 26 of 30 over all modules and
-19 of 20 in control logic in the sign-off of run ``route13``, above the
+19 of 20 in control logic in the sign-off of run ``route14``, above the
 bars of 85% and 70%. Two survivors have no test: bit 9 of the estimator
 feed's rounding sum inverted in its saturation compare, and the receive
 delay's in_flight held at 0.

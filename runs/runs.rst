@@ -294,3 +294,13 @@ Runs
      - 0, SIGNOFF PASS (deck on 85 of 425 windows; route12's seed runs cover all 425 on the same shapes)
      - 17,790
      - route13.rst
+   * - route14
+     - 3df980b (design of 82cb284)
+     - one clean make signoff with three new bench tests and planted faults; database equal to route13's
+     - +14.75 (SS, all clocks)
+     - 0
+     - +5.62 ps FF, every mode
+     - 0
+     - 0, SIGNOFF PASS (deck on 85 of 425 windows; route12's seed runs cover all 425 on the same shapes)
+     - 17,790
+     - route14.rst

@@ -24,6 +24,20 @@ PASS** with 29 checks and `make own-checks` PASS, 2 h 43 min to the verdict
 at 12 threads; `signoff run --release` on that build passes with 30 checks,
 and its hand-off views are built and read back.
 
+Commit 3df980b keeps the RTL, constraints and flow of release 1.2 and adds
+three bench tests, each for a one-line fault of the RTL that no earlier run
+showed: the fll run's `fll_strong` case, whose strong jammer takes the
+frequency discriminator's operands past half scale; a sweep of twelve tap
+switches while samples stream in the apb run; and a reset of both fast
+domains inside presetn in the reset_apb run. Each fault is planted as a sign-off fault
+(verification plan, Planted faults). One `make signoff` of 3df980b with
+`build/` linked to an empty folder gave **SIGNOFF PASS** with 29 checks,
+the faults check catching all four planted faults, and `make own-checks`
+PASS: run `route14` (`runs/route14.rst`), 2 h 51 min to the verdict at 12
+threads. Its final database has the same MD5 as route13's, and every
+figure of route13 in the table below is also route14's, the bench,
+coverage and mutant figures included.
+
 Release 1.1 cut the power of release 1.0 at the workload from 96.9 mW to
 65.6 mW (TT, sign-off's figure), and outside the SRAMs from 61.0 to
 50.5 mW, against targets of 85.0 and 55.0 mW. Each SRAM port is clocked
@@ -91,6 +105,13 @@ it notes as not a full proof.
 
 ## Status
 
+Closed since 1.2: tests for three one-line faults (the discriminator's
+jammer sign bit, a mid-slot load of the sample path configuration and the
+reset value of the estimator's pending-event flag), each planted as a
+sign-off fault and caught in route14. One part of the mid-slot fault, values
+made live before the first slot after a reset, changes no output, since
+nothing reads the live configuration then; this is argued in the
+verification plan, not proved.
 Closed in 1.2: the solver's pivot capture and its case in the bench, with
 the old capture planted as a sign-off fault; the RTL output comparison
 against 1.0 with the same repair applied to 1.0's RTL; the scan_en step of
@@ -176,9 +197,10 @@ It installs what it needs, starts the flow through global placement in the
 background, runs `signoff run signoff/wrangel_tlc.toml --only
 lock,design,bench,mutants,coverage` beside it, then the early sign-off on the
 placed database and the floorplan check. CI is aimed at 20 minutes. At commit
-ab10640, in a clean clone with an empty HOME and the default CI_THREADS=8
-and CI_SIGNOFF_CORES=6, it passed in 12.7 minutes on an otherwise idle
-machine.
+3df980b, in a clean clone with an empty HOME and the default CI_THREADS=8
+and CI_SIGNOFF_CORES=6, it passed in 16.5 minutes on an otherwise idle
+machine, the flow through global placement taking 13.0 of them (12.7
+minutes in all at commit ab10640).
 
 The flow, stage by stage, each saving its database under `build/`:
 
