@@ -179,8 +179,8 @@ In the sign-off of run ``route14`` the faults check caught each of them
   so no output shows that part; this is argued, not proved.
 - ``est_event_reset.patch`` resets the estimator's pending-event flag to
   one, so each estimator reset raises a solve-failed event as it ends. In
-  the runs that reset the estimator alone, that event reached pclk while the
-  estimator's reset flag was still set there, so it was not recorded, as the
+  a run that resets the estimator alone, that event reaches pclk while the
+  estimator's reset flag is still set there, so it is not recorded, as the
   interface description requires of events in a reset. The reset_apb run
   therefore resets both fast domains inside presetn, whose reset clears the
   event synchroniser and holds the request unacknowledged until presetn

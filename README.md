@@ -25,12 +25,12 @@ at 12 threads; `signoff run --release` on that build passes with 30 checks,
 and its hand-off views are built and read back.
 
 Commit 3df980b keeps the RTL, constraints and flow of release 1.2 and adds
-three bench tests, each for a one-line fault of the RTL that no earlier run
-showed: the fll run's `fll_strong` case, whose strong jammer takes the
+three bench tests, each for a one-line fault of the RTL that the other
+runs do not show: the fll run's `fll_strong` case, whose strong jammer takes the
 frequency discriminator's operands past half scale; a sweep of twelve tap
 switches while samples stream in the apb run; and a reset of both fast
-domains inside presetn in the reset_apb run. Each fault is planted as a sign-off fault
-(verification plan, Planted faults). One `make signoff` of 3df980b with
+domains inside presetn in the reset_apb run. Each fault is planted as a
+sign-off fault (verification plan, Planted faults). One `make signoff` of 3df980b with
 `build/` linked to an empty folder gave **SIGNOFF PASS** with 29 checks,
 the faults check catching all four planted faults, and `make own-checks`
 PASS: run `route14` (`runs/route14.rst`), 2 h 51 min to the verdict at 12
